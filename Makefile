@@ -2,7 +2,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: all bench bench16 unit cases model-check ci signoff-function signoff-early floorplan-check scan-shift reset-xcheck slvt-check
+.PHONY: all bench bench16 unit cases model-check ci signoff-function signoff-early floorplan-check scan-shift reset-xcheck \
+  slvt-check signoff signoff-full layout-check
 
 all: bench
 
@@ -23,7 +24,7 @@ bench16:
 	tb/run_bench.sh -GLANES=16
 
 signoff-function:
-	signoff run signoff/ssbs.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run signoff/ssbs.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # FLOW
 include flow/flow.mk
@@ -40,8 +41,25 @@ scan-shift:
 reset-xcheck:
 	tests/reset_xcheck.sh
 
-slvt-check:
+slvt-check: final
 	$(PYTHON) tests/check_slvt.py build/ssbs/final/ssbs.odb
+
+layout-check: final
+	$(PYTHON) tests/check_floorplan.py build/ssbs/final/ssbs.odb
+
+# SIGN-OFF
+# The full run takes hours and stays out of CI. Every step runs even when an earlier one fails, and the
+# target fails at the end if any did.
+signoff-full: gds
+	signoff run signoff/ssbs.toml --out $(SIGNOFF_OUT)/full
+
+signoff:
+	@failed=""; \
+	for step in gds signoff-full scan-shift reset-xcheck layout-check slvt-check; do \
+	  $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 # CI
 ci:

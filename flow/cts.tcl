@@ -276,10 +276,11 @@ set spine [add_buffer BUFx16f_ASAP7_75t_L clk_spine [expr {($pin_x + $center_x) 
 add_buffer BUFx16f_ASAP7_75t_L clk_root $pin_x $pin_y $clock_net [list [$spine findITerm A]]
 
 # TRUNK RULE
-# The nets from the root down to the quadrant buffers are routed at double width and spacing. The rule
-# is set before any measurement, since it speeds up the long legs to the quadrants more than the short
-# one to the SRAM branch.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# The nets from the root down to the quadrant buffers are routed at double spacing. At double width as
+# well, the detailed router left 24 markers on these nets where the wide wire lands on a buffer or port
+# pin, and cleared none of them in eight passes. The rule is set before any measurement, since the
+# estimate of the long legs to the quadrants depends on it.
+create_ndr -name clock_trunk -spacing *2
 foreach name {clk clk_root clk_spine clk_center} {
   assign_ndr -ndr clock_trunk -net $name
 }

@@ -11,11 +11,11 @@ source flow/common.tcl
 set_thread_count 4
 
 set ::clock_tree_built 1
-load_stage drt
+load_stage route_detail
 set_layer_parasitics
 set_dont_use $dont_use_cells
 foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/drt/$design_top.spef
+  read_spef -corner $corner $build_dir/route_detail/$design_top.spef
 }
 set block [ord::get_db_block]
 
@@ -72,9 +72,8 @@ if {$work} {
   utl::info FLW 80 "[dict size $touched] nets rerouted"
 
   global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+  set_routing_layers -signal M2-M7 -clock M4-M7
   detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
     -output_drc $stage_dir/drc.rpt \
     -droute_end_iter 64 \
     -verbose 1

@@ -31,8 +31,10 @@ foreach corner {ss ff} {
 
 # REPORT
 report_stage "Final"
+set file [open $stage_dir/report.txt a]
+puts $file "\nHOLD (FF, 0.77 V, 0 C)"
+close $file
 utl::redirectFileAppendBegin $stage_dir/report.txt
-puts "\nHOLD (FF, 0.77 V, 0 C)"
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_checks -path_delay min -group_path_count 3 -format end -digits 1

@@ -1,6 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_BUILD := build/ssbs
-FLOW_STAGES := synth floorplan pins tapcell pdn scan_swap place repair detail_place scan_stitch cts
+FLOW_BUILD ?= build/ssbs
+FLOW_STAGES := synth floorplan pins tapcell pdn scan_swap place repair detail_place scan_stitch cts route_global \
+  route_detail eco final
 
 design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
 DESIGN_TOP := $(call design_field,d["top"])
@@ -13,7 +14,7 @@ export FLOW_HOME DESIGN_TOP RTL_FILES CLOCK_PERIOD_PS
 export BUILD_DIR := $(FLOW_BUILD)
 export SDC_FILE := $(FUNC_SDC)
 
-.PHONY: $(FLOW_STAGES) flow-clean FORCE
+.PHONY: $(FLOW_STAGES) gds flow-clean FORCE
 .DELETE_ON_ERROR:
 
 # A stage runs again only when the content of its inputs changes. Each stage keeps a list of their hashes,
@@ -55,6 +56,21 @@ $(eval $(call physical_stage,repair,$(FLOW_BUILD)/place/$(DESIGN_TOP).odb))
 $(eval $(call physical_stage,detail_place,$(FLOW_BUILD)/repair/$(DESIGN_TOP).odb))
 $(eval $(call physical_stage,scan_stitch,$(FLOW_BUILD)/detail_place/$(DESIGN_TOP).odb))
 $(eval $(call physical_stage,cts,$(FLOW_BUILD)/scan_stitch/$(DESIGN_TOP).odb))
+$(eval $(call physical_stage,route_global,$(FLOW_BUILD)/cts/$(DESIGN_TOP).odb))
+$(eval $(call physical_stage,route_detail,$(FLOW_BUILD)/route_global/$(DESIGN_TOP).odb))
+$(eval $(call physical_stage,eco,$(FLOW_BUILD)/route_detail/$(DESIGN_TOP).odb))
+$(eval $(call physical_stage,final,$(FLOW_BUILD)/eco/$(DESIGN_TOP).odb))
+
+# GDS
+# Streamed by KLayout from the final DEF, with the kit's cell layouts merged in.
+$(FLOW_BUILD)/gds/inputs.sha256: $(FLOW_BUILD)/final/$(DESIGN_TOP).odb flow/gds.py FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/final/$(DESIGN_TOP).gds: $(FLOW_BUILD)/gds/inputs.sha256
+	klayout -b -r flow/gds.py -rd def_file=$(FLOW_BUILD)/final/$(DESIGN_TOP).def -rd gds_file=$@ \
+	  -rd top=$(DESIGN_TOP) > $(FLOW_BUILD)/gds/log.txt 2>&1 || (cat $(FLOW_BUILD)/gds/log.txt; rm -f $@; exit 1)
+
+gds: $(FLOW_BUILD)/final/$(DESIGN_TOP).gds
 
 flow-clean:
-	rm -rf $(addprefix $(FLOW_BUILD)/,$(FLOW_STAGES))
+	rm -rf $(addprefix $(FLOW_BUILD)/,$(FLOW_STAGES) gds)

@@ -55,8 +55,10 @@ estimate_parasitics -global_routing
 write_stage
 report_stage "Global route\n\n$congestion"
 
+set file [open $stage_dir/report.txt a]
+puts $file "\nHOLD (FF, 0.77 V, 0 C)"
+close $file
 utl::redirectFileAppendBegin $stage_dir/report.txt
-puts "\nHOLD (FF, 0.77 V, 0 C)"
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
