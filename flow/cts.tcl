@@ -134,6 +134,37 @@ proc compare_on {axis a b} {
   return [expr {[$axis $a] < [$axis $b] ? -1 : [$axis $a] > [$axis $b]}]
 }
 
+# GATE CLONING
+# A gate whose registers spread over more than 80 um is cloned, one gate for each group of at most 32
+# registers, so that every gate sits low in the tree beside its registers. A single gate for the
+# pass-through's first stage sat near the root, and its enable, which comes from pt_in_valid with a 450 ps
+# input budget, missed setup there by 130 ps.
+set clone_count 0
+set gates [lmap inst [$block getInsts] {expr {[is_gate $inst] && ![sram_gate $inst] ? $inst : [continue]}}]
+foreach inst $gates {
+  set loads [loads_of [[$inst findITerm GCLK] getNet]]
+  set xs [lmap iterm $loads {pin_x $iterm}]
+  set ys [lmap iterm $loads {pin_y $iterm}]
+  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  if {$span <= 80 * $dbu} continue
+  foreach sinks [lrange [bisect $loads 32] 1 end] {
+    set name clk_clone_[incr clone_count]
+    set clone [odb::dbInst_create $block [$inst getMaster] $name]
+    $clone setPlacementStatus PLACED
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$clone findITerm GCLK] connect $output
+    foreach load $sinks {
+      $load disconnect
+      $load connect $output
+    }
+  }
+}
+utl::info FLW 63 "$clone_count clock gate clones added"
+
 # GATE PLACEMENT
 # Each clock gate moves to the middle of the pins that it clocks, so that its branch starts among its
 # registers. Legalization after the tree puts it back in a row.
@@ -181,30 +212,10 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 
-# WIDE GATES
-# A gate whose registers spread over more than 80 um drives them through a strong buffer and one small
-# buffer per group of at most 32, so that each group is balanced on its own. The pass-through's first
-# stage is such a gate.
 set gated_nets {}
-set wide_count 0
 foreach inst [$block getInsts] {
-  if {![is_gate $inst] || [sram_gate $inst]} continue
-  set net [[$inst findITerm GCLK] getNet]
-  set loads [loads_of $net]
-  set xs [lmap iterm $loads {pin_x $iterm}]
-  set ys [lmap iterm $loads {pin_y $iterm}]
-  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-  if {$span <= 80 * $dbu} {
-    lappend gated_nets [$net getName]
-    continue
-  }
-  set name clk_wide_[incr wide_count]
-  set drive [add_buffer BUFx16f_ASAP7_75t_L $name {*}[centroid [list [$inst findITerm GCLK]]] $net $loads]
-  set group 0
-  foreach sinks [bisect $loads 32] {
-    add_buffer BUFx4_ASAP7_75t_L ${name}_$group {*}[centroid $sinks] [[$drive findITerm Y] getNet] $sinks
-    lappend gated_nets ${name}_$group
-    incr group
+  if {[is_gate $inst] && ![sram_gate $inst]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
 
@@ -332,18 +343,9 @@ proc register_arrivals {} {
   return $found
 }
 
-# The branch of each register: the clock gate, free-register buffer or wide-gate group above it. A group
-# climbs the trunk with its gate, which is its climber.
+# The branch of each register: the clock gate or free-register buffer above it.
 proc is_branch {inst} {
-  return [expr {[is_gate $inst] || [regexp {^clk_(free|wide)_.*_\d+$} [$inst getName]]}]
-}
-
-proc climber_of {inst} {
-  if {![string match clk_wide_* [$inst getName]]} {
-    return $inst
-  }
-  set drive [driver_of [[$inst findITerm A] getNet]]
-  return [driver_of [[$drive findITerm A] getNet]]
+  return [expr {[is_gate $inst] || [regexp {^clk_free_.*_\d+$} [$inst getName]]}]
 }
 
 set branch_of {}
@@ -366,18 +368,14 @@ proc branch_arrivals {corner} {
 
 # LATE BRANCHES
 # A branch whose registers come later than the median climbs the trunk, one buffer level at a time, while
-# that brings it closer. Gates with over a hundred registers reach their quadrant buffer this way, and a
-# gate whose registers spread over the core goes higher. That spares most of the padding below.
+# that brings it closer. Gates with over a hundred registers reach their quadrant buffer this way. That
+# spares most of the padding below.
 proc driver_delay {net corner} {
   set driver [driver_of $net]
   return [expr {[arrival [$driver findITerm Y] $corner] - [arrival [$driver findITerm A] $corner]}]
 }
 
-set times {}
-dict for {inst time} [branch_arrivals ss] {
-  dict lappend times [climber_of $inst] $time
-}
-set times [dict map {inst values} $times {mean $values}]
+set times [branch_arrivals ss]
 set sorted [lsort -real [dict values $times]]
 set median [lindex $sorted [expr {[llength $sorted] / 2}]]
 set raised 0

@@ -80,7 +80,7 @@ if {$work} {
   if {![design_is_routed]} {
     utl::error FLW 81 "nets are left unrouted after the ECO"
   }
-  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   check_placement -verbose
   check_supplies
 } else {

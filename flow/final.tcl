@@ -19,7 +19,7 @@ set_layer_parasitics
 # out filler and tap cells, which have no signal pins.
 write_stage
 write_def $stage_dir/$design_top.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $stage_dir/$design_top.v
+write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL TAPCELL_ASAP7_75t_L} $stage_dir/$design_top.v
 
 # PARASITICS
 define_process_corner -ext_model_index 0 X

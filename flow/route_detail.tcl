@@ -27,8 +27,9 @@ if {![design_is_routed]} {
 }
 
 # FILL
-# Plain filler only: a decap cell placed after routing can break spacing to the wires above it.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain filler only, since a decap cell placed after routing can break spacing to the wires above it. Each
+# flavor's filler is listed, because the placer fills a gap only with the implant of its neighbours.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 check_supplies
 
