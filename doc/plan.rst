@@ -441,6 +441,13 @@ The core is sized as the macro area plus the synthesized cell area with all flop
 
 The average of 0.157 um2 lies between ``NAND2x1`` (0.087 um2) and ``FAx1`` (0.204 um2) and leans toward the adders that fill the correlator. Utilization is measured on the final routed design as standard cells and tap cells (no fill or decap) plus macros, over the core area. At RTL freeze we repeat the sizing with the routed cell area of the first full pass in place of the estimate, and the outline is fixed from then on. x runs west to east.
 
+RTL freeze and fixed outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+RTL freeze is declared at commit 7c42895. Later RTL changes need a reason from a report, a review or a failing test.
+
+The first full pass placed 25,684 um2 of standard cells, tap cells and macros at global route, and detailed routing adds only fill. We fix the core at 577 rows, 311.58 x 155.79 um (2:1), which puts that area at 52.9%. 576 rows would give 53.1%. With the 2.16 um margin the die is 315.90 x 160.11 um, 50,578.7 um2. The floorplan script no longer sizes the core from synthesis.
+
 Regions
 ~~~~~~~
 

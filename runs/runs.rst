@@ -46,3 +46,33 @@ One row per flow run that decided something. Slack is setup at SS (0.63 V, 100 C
      - not run
      - 24,800
      - booth.rst
+   * - cts-1
+     - d91a2ad
+     - clock tree
+     - -130.4
+     - -130.4
+     - +2.7
+     - not run
+     - not run
+     - 25,588 with macros
+     - full_pass1.rst
+   * - grt-1
+     - d91a2ad
+     - global route
+     - -139.5
+     - -145.6
+     - 0.0
+     - 0
+     - not run
+     - 25,684 with macros
+     - full_pass1.rst
+   * - route-1
+     - d91a2ad
+     - detailed route, stopped at fill
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 0 router markers
+     - 25,684 with macros
+     - full_pass1.rst

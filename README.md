@@ -4,29 +4,36 @@ Mohaka-SSBS is the FR2 SSB beam-sweep synchronizer of an mmWave handset modem, b
 
 ![Placed and scan-stitched block, 314 x 157 um: coefficient SRAM at the south-west corner, nine metric banks in the south field](runs/place.png)
 
-The block is **not signed off**. It is placed, repaired and scan-stitched; the clock tree, routing and a full `signoff` run are still to come. Figures marked as placement figures use ideal clocks and estimated wires.
+The block is **not signed off**. The first full pass reached detailed routing with no router violation and stopped at filler placement, so there is no final database, GDS or full `signoff` run yet. Figures marked as placement figures use ideal clocks and estimated wires, and global-route figures use the router's wire estimates.
+
+RTL freeze is declared at commit 7c42895, the last commit that changed `rtl/`. From then on an RTL change needs a reason from a report, a review or a failing test. The outline is fixed at a 311.58 x 155.79 um core (577 rows, 2:1) inside a 315.90 x 160.11 um die (50,578.7 um2).
 
 ## Targets
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| compute clock at SS, 0.63 V, 100 C | 0.9042 ns, 27 ps setup uncertainty, 5% OCV | +19.0 ps setup slack at placement | place-3, 8956217 |
-| hold at FF | 8 ps uncertainty | not measured on a routed block | |
-| configuration clock | 4.069 ns, 120 ps uncertainty | setup met at placement, hold not measured | place-3, 8956217 |
+| compute clock at SS, 0.63 V, 100 C | 0.9042 ns, 27 ps setup uncertainty, 5% OCV | -139.5 ps at global route, on the pass-through's first-stage gate enable; next worst -5.6 ps | grt-1, d91a2ad |
+| hold at FF | 8 ps uncertainty | 0.0 ps at global route, 4,196 hold buffers from the tree stage | grt-1, cts-1, d91a2ad |
+| clock tree | designed tree, SRAM clocks about 70 ps early | skew 42.6 ps at SS and 54.9 ps at FF, port-register offset 20.4 / 33.3 ps, SRAM lead 66.8 to 82.9 ps at FF | cts-1, d91a2ad |
+| configuration clock | 4.069 ns, 120 ps uncertainty | setup met at global route with 1,583 ps | grt-1, d91a2ad |
 | throughput | 72 segments per sample | 72 (`FIGURE segments_per_sample`, 36 at 16 lanes) | bench run workload, 8956217 |
-| port budgets | 400, 450/410, 360, 1800/1600 ps | constrained; signoff `--early` passes sdc | place-3, 8956217 |
-| modes | func and 10 ns shift | both SDCs written; shift timed only by signoff `--early` | place-3, 8956217 |
-| scan | 16 chains | 16 chains of 678 to 679 flops, 2 lockup latches; scan shift simulation passes | place-3 stitched, 8956217 |
-| outline | 2:1, 53% utilization at RTL freeze | 314.12 x 157.14 um core, 50.2% after detailed placement | place-3, 8956217 |
-| SLVT share | at most 35% of cells | 6.2% | place-3, 8956217 |
+| port budgets | 400, 450/410, 360, 1800/1600 ps | constrained; signoff `--early` passes sdc on the fixed outline | placed, c518bc1 |
+| modes | func and 10 ns shift | both SDCs written; shift timed only by signoff `--early` | placed, c518bc1 |
+| scan | 16 chains | 16 chains of 678 to 679 flops, 2 lockup latches; scan shift simulation passes on the stitched database | place-3 stitched, 8956217 |
+| routing | no overflow, M1 to M7 for signals | 0 overflow at global route, 0 markers after detailed route | grt-1, route-1, d91a2ad |
+| outline | 2:1, 53% utilization at RTL freeze | fixed at 311.58 x 155.79 um core; the routed area of the first pass (25,684 um2) is 52.9% of it | grt-1, c518bc1 |
+| SLVT share | at most 35% of cells | 7.6% at global route | grt-1, d91a2ad |
 | static IR drop | 3% per rail | not measured | |
-| cells | about 50,000 placed (plan) | 74,023 placed, 74,435 after synthesis | place-3, 8956217 |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches (`signoff` coverage) | full sign-off run, ca13ea2 |
+| cells | about 50,000 placed (plan) | 81,966 at global route, 74,425 after synthesis | grt-1, d91a2ad |
 
 Details of each run are in [runs/](runs/runs.rst).
 
 ## State of the flow
 
-`make scan_stitch` is the last stage that runs in the make flow on the current netlist. The clock-tree script `flow/cts.tcl` has run only on a copy of an earlier placement (runs/cts_trial.rst). The routing, final, ECO and GDS scripts (`flow/route_global.tcl`, `flow/route_detail.tcl`, `flow/final.tcl`, `flow/eco.tcl`, `flow/gds.py`) are written but not yet wired into `flow/flow.mk` or run end to end, so there is no routed database, GDS or hand-off view yet, and every layout, timing and deck check of `signoff` stands open in `signoff/pending`.
+`make final` runs every stage from synthesis to the final database, and `make gds` streams it. The first full pass (runs/full_pass1.rst) ran through detailed routing, which finished with no violation, and stopped in filler placement because only the LVT fillers were listed. That is fixed but not yet rerun, so the final, ECO and GDS stages have not run end to end, there is no hand-off view, and every layout, timing and deck check of `signoff` stands open in `signoff/pending`.
+
+The clock-tree script now clones each clock gate whose registers spread over more than 80 um. That addresses the one large setup miss of the first pass and has not yet been run through routing.
 
 ## Layout of the repository
 
@@ -48,7 +55,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's self-checks, the quantizer and rotator unit benches, `signoff run signoff/ssbs.toml --only lock,design,bench,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check. Other targets: `make bench` (all twelve bench runs), `make bench16` (the same runs at 16 lanes on `tests/cases/l16`), `make unit`, `make cases`, `make synth`, `make place`, `make detail_place`, `make scan_stitch`, and the project's own checks `make scan-shift`, `make reset-xcheck` and `make floorplan-check`.
+It runs the model's self-checks, the quantizer and rotator unit benches, `signoff run signoff/ssbs.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check. `make signoff` builds the block to GDS and runs the full `signoff` run and the project's own checks on the final database (scan shift, floorplan and layout check, SLVT share, four-state reset). It takes hours and runs outside CI. Other targets: `make bench` (all twelve bench runs), `make bench16` (the same runs at 16 lanes on `tests/cases/l16`), `make unit`, `make cases`, `make synth`, `make place`, `make detail_place`, `make scan_stitch`, and the project's own checks `make scan-shift`, `make reset-xcheck` and `make floorplan-check`.
 
 ## Tools
 
