@@ -25,7 +25,19 @@ Setup at SS misses on one path:
 
 The pass-through's first-stage clock gate drives 256 registers along the whole west edge. The tree script gave such a wide gate a strong buffer and eight group buffers below it, so the gate itself sat near the root and its clock came about 300 ps ahead of the registers. Its enable is pt_in_valid, whose input budget of 450 ps is referred to the registers' mean arrival, so the early gate clock took the rest of the cycle.
 
-The fix (commit c518bc1) clones every gate whose registers spread over more than 80 um, one clone for each group of at most 32 registers, so that each clone sits beside its group at the depth of any other gate. The clock-tree stage with the fix had not finished when this record was written.
+The fix (commit c518bc1) clones every gate whose registers spread over more than 80 um, one clone for each group of at most 32 registers, so that each clone sits beside its group at the depth of any other gate. The clock-tree stage with the fix and the fixed outline (cts-2, commit c518bc1, 512 s) added 14 clones. The gate-enable path no longer shows among the worst, and setup at SS went from -130.4 to -13.5 ps:
+
+.. code-block:: text
+
+   g_bank[0].u_bank.u_sram.u_macro/wd_in[62] (fakeram_256x128) 1142.8 1156.3  -13.5 (VIOLATED)
+   u_phase_align.iq_high[24]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1275.5 1283.9   -8.4 (VIOLATED)
+   u_phase_align.qq_high[24]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1276.1 1283.2   -7.1 (VIOLATED)
+
+   corner  mean_ps  min_ps  max_ps  skew_ps  port_registers  port_offset_ps
+   ss        418.8   398.0   444.5     46.5             659            18.2
+   ff        279.0   259.2   294.4     35.2             659            18.5
+
+Its SRAM clocks lead by 68.6 to 79.6 ps at FF, and it added 4,163 hold buffers and 696 pads. Hold at FF now misses by 5.7 ps (TNS -36.4 ps), which the global-route and ECO stages repair again. That run has not been taken further.
 
 Global route (grt-1)
 --------------------

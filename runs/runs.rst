@@ -76,3 +76,13 @@ One row per flow run that decided something. Slack is setup at SS (0.63 V, 100 C
      - 0 router markers
      - 25,684 with macros
      - full_pass1.rst
+   * - cts-2
+     - c518bc1
+     - clock tree
+     - -13.5
+     - -103.8
+     - -5.7
+     - not run
+     - not run
+     - 25,787 with macros
+     - full_pass1.rst

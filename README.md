@@ -33,7 +33,7 @@ Details of each run are in [runs/](runs/runs.rst).
 
 `make final` runs every stage from synthesis to the final database, and `make gds` streams it. The first full pass (runs/full_pass1.rst) ran through detailed routing, which finished with no violation, and stopped in filler placement because only the LVT fillers were listed. That is fixed but not yet rerun, so the final, ECO and GDS stages have not run end to end, there is no hand-off view, and every layout, timing and deck check of `signoff` stands open in `signoff/pending`.
 
-The clock-tree script now clones each clock gate whose registers spread over more than 80 um. That addresses the one large setup miss of the first pass and has not yet been run through routing.
+The clock-tree script now clones each clock gate whose registers spread over more than 80 um. With it, and on the fixed outline, the clock-tree stage (cts-2, c518bc1) gives -13.5 ps setup at SS, against -130.4 ps on the first pass, and -5.7 ps hold at FF before the later repairs. It has not yet been run through routing.
 
 ## Layout of the repository
 
