@@ -14,10 +14,37 @@ set ::clock_tree_built 1
 load_stage route_detail
 set_layer_parasitics
 set_dont_use $dont_use_cells
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/route_detail/$design_top.spef
-}
 set block [ord::get_db_block]
+
+# NET NAMES
+# The tree script names each buffer's output net after the buffer. In a SPEF, a node of such a net reads
+# as a pin of the instance and is dropped with a warning (STA-1652), which leaves the clock net without
+# parasitics. Every net that shares its name with an instance gets the suffix _n, and the routed design
+# is extracted again here rather than read from the routing stage's SPEF.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set new ${name}_n
+  while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+    append new _n
+  }
+  $net rename $new
+  incr renamed
+}
+utl::info FLW 83 "$renamed nets renamed that shared a name with an instance"
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_dir/routed.spef
+utl::teeStringBegin
+foreach corner {ss ff} {
+  read_spef -corner $corner $stage_dir/routed.spef
+}
+set log [utl::teeStringEnd]
+if {[regexp {STA-1652} $log]} {
+  utl::error FLW 84 "the routed SPEF still names pins that do not exist"
+}
 
 # VIOLATIONS
 # The round runs only where the extracted routed design misses setup at SS, hold at FF, or a slew,
@@ -33,6 +60,16 @@ set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 set electrical_before [electrical_violations]
 set work [expr {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0}]
+
+# The repair round is switched off. In the second full pass its detailed route (flow/eco_route.tcl) on
+# 356 touched nets crashed twice with a segmentation fault just after reading the guides, and run once more
+# by hand it stood at 1.2 million violations at 60% of its first iteration. Until the cause is found, the
+# routed design passes on unrepaired, and the misses that the round would take are listed as open.
+set eco_round 0
+if {$work && !$eco_round} {
+  utl::warn FLW 85 "the routed design misses its limits and the repair round is switched off"
+  set work 0
+}
 
 if {$work} {
   # Every cell's master and place, to find the nets that the repair touches.
@@ -71,18 +108,9 @@ if {$work} {
   }
   utl::info FLW 80 "[dict size $touched] nets rerouted"
 
+  # The new and rerouted nets get guides here. The detailed router runs in a session of its own
+  # (flow/eco_route.tcl): started in this one, after the repair, it crashed with a segmentation fault.
   global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  detailed_route \
-    -output_drc $stage_dir/drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
-  if {![design_is_routed]} {
-    utl::error FLW 81 "nets are left unrouted after the ECO"
-  }
-  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-  check_placement -verbose
-  check_supplies
 } else {
   utl::info FLW 82 "the routed design meets its limits, so the ECO changes nothing"
 }
@@ -90,10 +118,11 @@ if {$work} {
 write_stage
 
 # REPORT
-# The figures after the round are estimates until the final stage extracts the new wires.
+# The figures after the round are estimates until the final stage extracts the new wires. The wires of
+# the touched nets are routed by the next stage.
 set file [open $stage_dir/report.txt w]
 puts $file "ECO\n"
 puts $file "routed design: setup [format %.1f [expr {1e12 * $setup_before}]] ps at SS,\
   hold [format %.1f [expr {1e12 * $hold_before}]] ps at FF, $electrical_before electrical violations"
-puts $file [expr {$work ? "round run, [dict size $touched] nets rerouted" : "no round needed"}]
+puts $file [expr {$work ? "round run, [dict size $touched] nets rerouted" : ($eco_round ? "no round needed" : "repair round switched off")}]
 close $file

@@ -11,7 +11,7 @@ source flow/common.tcl
 set_thread_count 4
 
 set ::clock_tree_built 1
-load_stage eco
+load_stage eco_route
 set_layer_parasitics
 
 # FINAL VIEWS

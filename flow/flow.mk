@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/ssbs
 FLOW_STAGES := synth floorplan pins tapcell pdn scan_swap place repair detail_place scan_stitch cts route_global \
-  route_detail eco final
+  route_detail eco eco_route final
 
 design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
 DESIGN_TOP := $(call design_field,d["top"])
@@ -59,7 +59,8 @@ $(eval $(call physical_stage,cts,$(FLOW_BUILD)/scan_stitch/$(DESIGN_TOP).odb))
 $(eval $(call physical_stage,route_global,$(FLOW_BUILD)/cts/$(DESIGN_TOP).odb))
 $(eval $(call physical_stage,route_detail,$(FLOW_BUILD)/route_global/$(DESIGN_TOP).odb))
 $(eval $(call physical_stage,eco,$(FLOW_BUILD)/route_detail/$(DESIGN_TOP).odb))
-$(eval $(call physical_stage,final,$(FLOW_BUILD)/eco/$(DESIGN_TOP).odb))
+$(eval $(call physical_stage,eco_route,$(FLOW_BUILD)/eco/$(DESIGN_TOP).odb))
+$(eval $(call physical_stage,final,$(FLOW_BUILD)/eco_route/$(DESIGN_TOP).odb))
 
 # GDS
 # Streamed by KLayout from the final DEF, with the kit's cell layouts merged in.
