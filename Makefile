@@ -28,6 +28,7 @@ signoff-function:
 
 # FLOW
 include flow/flow.mk
+include flow/views.mk
 
 signoff-early: place
 	signoff run signoff/ssbs.toml --early build/ssbs/place/ssbs.odb --out $(SIGNOFF_OUT)/early
@@ -55,7 +56,7 @@ signoff-full: gds
 
 signoff:
 	@failed=""; \
-	for step in gds signoff-full scan-shift reset-xcheck layout-check slvt-check; do \
+	for step in gds views signoff-full scan-shift reset-xcheck layout-check slvt-check; do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

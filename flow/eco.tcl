@@ -34,6 +34,10 @@ foreach net [$block getNets] {
 }
 utl::info FLW 83 "$renamed nets renamed that shared a name with an instance"
 
+# Extraction drops the router's patches from the database, so the renamed design is written before it.
+# It is written again below only after a repair round, whose detailed route makes new patches.
+write_stage
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stage_dir/routed.spef
@@ -65,6 +69,8 @@ set work [expr {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0}
 # 356 touched nets crashed twice with a segmentation fault just after reading the guides, and run once more
 # by hand it stood at 1.2 million violations at 60% of its first iteration. Until the cause is found, the
 # routed design passes on unrepaired, and the misses that the round would take are listed as open.
+# Before it is switched on again, its parasitics must come from a session of their own, since the
+# extraction above has dropped the router's patches from the database that the round would write.
 set eco_round 0
 if {$work && !$eco_round} {
   utl::warn FLW 85 "the routed design misses its limits and the repair round is switched off"
@@ -115,7 +121,9 @@ if {$work} {
   utl::info FLW 82 "the routed design meets its limits, so the ECO changes nothing"
 }
 
-write_stage
+if {$work} {
+  write_stage
+}
 
 # REPORT
 # The figures after the round are estimates until the final stage extracts the new wires. The wires of

@@ -37,6 +37,10 @@ options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.produce_placement_blockages = False
 options.lefdef_config.produce_regions = False
+# A route whose first or last segment is shorter than half its width (the router's 3 nm jogs onto a pin)
+# is split into two-point paths by default, with a warning for each (13 in the second full pass). Joined
+# paths read it whole, as the router drew it.
+options.lefdef_config.joined_paths = True
 
 # DEF
 layout = pya.Layout()

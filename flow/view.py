@@ -10,10 +10,11 @@ view.load_layout(gds_file, False)
 view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
 view.max_hier()
 
-# The supply mesh on M8 and M9 and the hatched die outline hide the cells and the signal wires, so they
-# are left out of the picture, as are the pin names.
+# Only the routing layers M2 to M7 are drawn: the supply mesh on M8 and M9, the hatched die outline and
+# the cells' implant, well and boundary layers would cover the signal wires. Pin names are left out too.
+ROUTING = (20, 30, 40, 50, 60, 70)
 for layer in view.each_layer():
-    if layer.source_layer in (80, 85, 90, 95, 235):
+    if layer.source_layer not in ROUTING:
         layer.visible = False
 view.set_config("text-visible", "false")
 

@@ -267,7 +267,8 @@ def main():
     block, tech = db.getChip().getBlock(), db.getTech()
     insts = list(block.getInsts())
     macros = [inst for inst in insts if inst.getMaster().isBlock()]
-    cells = [inst for inst in insts if not inst.getMaster().isBlock()]
+    # Filler cells only close the rows after routing: they are no part of utilization or of the cell count.
+    cells = [inst for inst in insts if not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith("FILLER")]
     check_outline(block)
     check_utilization(block, macros, cells)
     check_macros(block, macros, cells)
