@@ -86,3 +86,43 @@ One row per flow run that decided something. Slack is setup at SS (0.63 V, 100 C
      - not run
      - 25,787 with macros
      - full_pass1.rst
+   * - cts-3
+     - 06fddc9
+     - clock tree (second pass)
+     - -13.5
+     - -103.8
+     - -5.7
+     - not run
+     - not run
+     - 25,787 with macros
+     - full_pass2.rst
+   * - grt-2
+     - 06fddc9
+     - global route
+     - -0.8
+     - -1.2
+     - -2.9
+     - 0
+     - not run
+     - 25,842 with macros
+     - full_pass2.rst
+   * - route-2
+     - d3e7318
+     - final database and GDS, no ECO round
+     - +5.8
+     - 0
+     - -5.8
+     - 0
+     - 0 router markers
+     - 25,842 with macros
+     - full_pass2.rst
+   * - full-2
+     - d3e7318
+     - complete sign-off run (figures are sign-off's)
+     - +5.8
+     - 0
+     - -9.9
+     - 0
+     - 208 M4.S.2, 10 V8 markers
+     - 11,463 (sign-off's cell area)
+     - full_pass2.rst

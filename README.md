@@ -2,38 +2,42 @@
 
 Mohaka-SSBS is the FR2 SSB beam-sweep synchronizer of an mmWave handset modem, built as an ASAP7 hard macro with a 1.10592 GHz compute clock. It correlates two polarization streams of 8-bit I/Q samples at 15.36 Msps against nine PSS hypotheses in four phase-aligned 32-tap segments, accumulates the metrics of 64 SSBs by 32 lags over repeated sweeps in nine SRAM banks, and keeps the best eight candidates of each receive beam. A 256-bit pass-through bus crosses the block with exactly two register stages.
 
-![Placed and scan-stitched block, 314 x 157 um: coefficient SRAM at the south-west corner, nine metric banks in the south field](runs/place.png)
+![Routed block, M2 to M7 only, 315.9 x 160.1 um die: coefficient SRAM at the south-west corner, nine metric banks along the south edge](runs/full_pass2.png)
 
-The block is **not signed off**. The first full pass reached detailed routing with no router violation and stopped at filler placement, so there is no final database, GDS or full `signoff` run yet. Figures marked as placement figures use ideal clocks and estimated wires, and global-route figures use the router's wire estimates.
+The block is **not signed off**. The second full pass (runs/full_pass2.rst) built it from an empty build folder to GDS with `make gds`, and `signoff run signoff/ssbs.toml --record` ran complete on it. Every check but five passes; the five (rtl, ir, drc, slack, electrical) and the utilization of the project's layout check stand in `signoff/pending` with their figures, so the verdict is SIGNOFF OPEN, not PASS.
 
 RTL freeze is declared at commit 7c42895, the last commit that changed `rtl/`. From then on an RTL change needs a reason from a report, a review or a failing test. The outline is fixed at a 311.58 x 155.79 um core (577 rows, 2:1) inside a 315.90 x 160.11 um die (50,578.7 um2).
 
 ## Targets
 
+Figures from the sign-off run of the second full pass (full-2, commit d3e7318) unless the row says otherwise.
+
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| compute clock at SS, 0.63 V, 100 C | 0.9042 ns, 27 ps setup uncertainty, 5% OCV | -139.5 ps at global route, on the pass-through's first-stage gate enable; next worst -5.6 ps | grt-1, d91a2ad |
-| hold at FF | 8 ps uncertainty | 0.0 ps at global route, 4,196 hold buffers from the tree stage | grt-1, cts-1, d91a2ad |
-| clock tree | designed tree, SRAM clocks about 70 ps early | skew 42.6 ps at SS and 54.9 ps at FF, port-register offset 20.4 / 33.3 ps, SRAM lead 66.8 to 82.9 ps at FF | cts-1, d91a2ad |
-| configuration clock | 4.069 ns, 120 ps uncertainty | setup met at global route with 1,583 ps | grt-1, d91a2ad |
-| throughput | 72 segments per sample | 72 (`FIGURE segments_per_sample`, 36 at 16 lanes) | bench run workload, 8956217 |
-| port budgets | 400, 450/410, 360, 1800/1600 ps | constrained; signoff `--early` passes sdc on the fixed outline | placed, c518bc1 |
-| modes | func and 10 ns shift | both SDCs written; shift timed only by signoff `--early` | placed, c518bc1 |
-| scan | 16 chains | 16 chains of 678 to 679 flops, 2 lockup latches; scan shift simulation passes on the stitched database | place-3 stitched, 8956217 |
-| routing | no overflow, M1 to M7 for signals | 0 overflow at global route, 0 markers after detailed route | grt-1, route-1, d91a2ad |
-| outline | 2:1, 53% utilization at RTL freeze | fixed at 311.58 x 155.79 um core; the routed area of the first pass (25,684 um2) is 52.9% of it | grt-1, c518bc1 |
-| SLVT share | at most 35% of cells | 7.6% at global route | grt-1, d91a2ad |
-| static IR drop | 3% per rail | not measured | |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches (`signoff` coverage) | full sign-off run, ca13ea2 |
-| cells | about 50,000 placed (plan) | 81,966 at global route, 74,425 after synthesis | grt-1, d91a2ad |
+| compute clock at SS, 0.63 V, 100 C | 0.9042 ns, 27 ps setup uncertainty, 5% OCV | setup met with 5.8 ps (bank 2 read-back register to its SRAM's write data) | full-2, d3e7318 |
+| hold at FF | 8 ps uncertainty | misses by 9.9 ps, scan_in[0] to a scan input; 8 endpoints, -18.4 ps in all | full-2, d3e7318 |
+| clock tree | designed tree, SRAM clocks about 70 ps early | skew 46.5 ps at SS and 35.2 ps at FF, port-register offset 18.2 / 18.5 ps, SRAM lead 68.6 to 79.6 ps at FF, 4,163 hold buffers | cts-3, d3e7318 |
+| configuration clock | 4.069 ns, 120 ps uncertainty | setup met; hold misses by 2.7 ps at FF on cfg_addr[0] | full-2, d3e7318 |
+| throughput | 72 segments per sample | 72 (`FIGURE segments_per_sample`, 36 at 16 lanes) | full-2, d3e7318 |
+| port budgets | 400, 450/410, 360, 1800/1600 ps | signoff sdc, constrained and clocks pass | full-2, d3e7318 |
+| modes | func and 10 ns shift | both timed at SS, TT and FF; each misses hold at 8 endpoints at FF, the worst the scan_in[0] path above | full-2, d3e7318 |
+| scan | 16 chains | 16 chains of 678 to 679 flops, 2 lockup latches; scan shift simulation passes on the final database | full-2, d3e7318 |
+| routing | no overflow, M1 to M7 for signals | 0 overflow at global route, 0 router markers; signoff routing passes | grt-2, full-2, d3e7318 |
+| DRC and LVS | no class of error beyond a stock block's | LVS passes; DRC: 208 M4.S.2, 2 V8.S.1-2 and 8 V8.W.1 markers on 109 of 544 windows | full-2, d3e7318 |
+| outline | 2:1, 53% utilization at RTL freeze | 311.58 x 155.79 um core; 53.2% utilization on the final database | full-2, d3e7318 |
+| SLVT share | at most 35% of cells | 7.3% | full-2, d3e7318 |
+| power | on the workload run | 23.75 mW at TT | full-2, d3e7318 |
+| static IR drop | 3% per rail | VDD 6.18% (in one bank channel), VSS within 3% | full-2, d3e7318 |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches (`signoff` coverage) | full-2, d3e7318 |
+| cells | about 50,000 placed (plan) | 81,706 placed, 74,425 after synthesis | grt-2, d3e7318 |
 
 Details of each run are in [runs/](runs/runs.rst).
 
 ## State of the flow
 
-`make final` runs every stage from synthesis to the final database, and `make gds` streams it. The first full pass (runs/full_pass1.rst) ran through detailed routing, which finished with no violation, and stopped in filler placement because only the LVT fillers were listed. That is fixed but not yet rerun, so the final, ECO and GDS stages have not run end to end, there is no hand-off view, and every layout, timing and deck check of `signoff` stands open in `signoff/pending`.
+`make gds` runs every stage from synthesis to the GDS; `make views` writes the hand-off views (abstract LEF, SDC, SS and FF timing models each from a session of its own, netlist and SPEF) and reads them back. `make signoff` runs both, the full `signoff` run and the project's own checks.
 
-The clock-tree script now clones each clock gate whose registers spread over more than 80 um. With it, and on the fixed outline, the clock-tree stage (cts-2, c518bc1) gives -13.5 ps setup at SS, against -130.4 ps on the first pass, and -5.7 ps hold at FF before the later repairs. It has not yet been run through routing.
+Open work, each item with its figure in `signoff/pending`: the `rtl` comparison of the final netlist with the RTL fails on 1,973 datapath registers that it pairs with none, while equivalence with the synthesized netlist and every gate-level bench run pass; the VDD grid needs straps that fit each bank channel; the hold misses and the five unbuffered ports wait for an ECO round; and the DRC markers at bank 0's pin edge and beside the coefficient SRAM are not yet explained.
 
 ## Layout of the repository
 
@@ -55,7 +59,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's self-checks, the quantizer and rotator unit benches, `signoff run signoff/ssbs.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check. `make signoff` builds the block to GDS and runs the full `signoff` run and the project's own checks on the final database (scan shift, floorplan and layout check, SLVT share, four-state reset). It takes hours and runs outside CI. Other targets: `make bench` (all twelve bench runs), `make bench16` (the same runs at 16 lanes on `tests/cases/l16`), `make unit`, `make cases`, `make synth`, `make place`, `make detail_place`, `make scan_stitch`, and the project's own checks `make scan-shift`, `make reset-xcheck` and `make floorplan-check`.
+It runs the model's self-checks, the quantizer and rotator unit benches, `signoff run signoff/ssbs.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check. `make signoff` builds the block to GDS, writes the hand-off views, and runs the full `signoff` run and the project's own checks on the final database (scan shift, layout check, SLVT share, four-state reset). From an empty build folder it takes about two hours on 15 cores and runs outside CI. Other targets: `make bench` (all twelve bench runs), `make bench16` (the same runs at 16 lanes on `tests/cases/l16`), `make unit`, `make cases`, `make synth`, `make place`, `make detail_place`, `make scan_stitch`, and the project's own checks `make scan-shift`, `make reset-xcheck` and `make floorplan-check`.
 
 ## Tools
 
