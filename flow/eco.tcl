@@ -11,6 +11,27 @@ source flow/common.tcl
 set_thread_count 4
 
 set ::clock_tree_built 1
+set phase $::env(ECO_PHASE)
+set renamed_db $stage_dir/renamed.odb
+set routed_spef $stage_dir/routed.spef
+
+# TWO SESSIONS
+# Extraction drops the router's patches from the database in memory. The first session (ECO_PHASE=extract)
+# renames nets, writes the renamed database, and only then extracts it. The second (ECO_PHASE=repair)
+# reads that database, with its patches, and the SPEF, so that a round's database keeps the patches of
+# every net that it does not touch. With the extraction and the round in one session, the router later met
+# the whole design without patches (over a million violations in its first iteration) and crashed.
+if {$phase eq "repair"} {
+  read_db $renamed_db
+  read_constraints
+  check_constraints
+  set_layer_parasitics
+  set_dont_use $dont_use_cells
+  set block [ord::get_db_block]
+  foreach corner {ss ff} {
+    read_spef -corner $corner $routed_spef
+  }
+} else {
 load_stage route_detail
 set_layer_parasitics
 set_dont_use $dont_use_cells
@@ -34,20 +55,21 @@ foreach net [$block getNets] {
 }
 utl::info FLW 83 "$renamed nets renamed that shared a name with an instance"
 
-# Extraction drops the router's patches from the database, so the renamed design is written before it.
-# It is written again below only after a repair round, whose detailed route makes new patches.
-write_stage
+write_db $renamed_db
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/routed.spef
+write_spef $routed_spef
 utl::teeStringBegin
 foreach corner {ss ff} {
-  read_spef -corner $corner $stage_dir/routed.spef
+  read_spef -corner $corner $routed_spef
 }
 set log [utl::teeStringEnd]
 if {[regexp {STA-1652} $log]} {
   utl::error FLW 84 "the routed SPEF still names pins that do not exist"
+}
+# The first session ends here, and the second does the rest.
+exit
 }
 
 # VIOLATIONS
@@ -65,17 +87,6 @@ set hold_before [sta::worst_slack_cmd min]
 set electrical_before [electrical_violations]
 set work [expr {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0}]
 
-# The repair round is switched off. In the second full pass its detailed route (flow/eco_route.tcl) on
-# 356 touched nets crashed twice with a segmentation fault just after reading the guides, and run once more
-# by hand it stood at 1.2 million violations at 60% of its first iteration. Until the cause is found, the
-# routed design passes on unrepaired, and the misses that the round would take are listed as open.
-# Before it is switched on again, its parasitics must come from a session of their own, since the
-# extraction above has dropped the router's patches from the database that the round would write.
-set eco_round 0
-if {$work && !$eco_round} {
-  utl::warn FLW 85 "the routed design misses its limits and the repair round is switched off"
-  set work 0
-}
 
 if {$work} {
   # Every cell's master and place, to find the nets that the repair touches.
@@ -121,9 +132,7 @@ if {$work} {
   utl::info FLW 82 "the routed design meets its limits, so the ECO changes nothing"
 }
 
-if {$work} {
-  write_stage
-}
+write_stage
 
 # REPORT
 # The figures after the round are estimates until the final stage extracts the new wires. The wires of
@@ -132,5 +141,5 @@ set file [open $stage_dir/report.txt w]
 puts $file "ECO\n"
 puts $file "routed design: setup [format %.1f [expr {1e12 * $setup_before}]] ps at SS,\
   hold [format %.1f [expr {1e12 * $hold_before}]] ps at FF, $electrical_before electrical violations"
-puts $file [expr {$work ? "round run, [dict size $touched] nets rerouted" : ($eco_round ? "no round needed" : "repair round switched off")}]
+puts $file [expr {$work ? "round run, [dict size $touched] nets rerouted" : "no round needed"}]
 close $file

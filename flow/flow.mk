@@ -58,7 +58,15 @@ $(eval $(call physical_stage,scan_stitch,$(FLOW_BUILD)/detail_place/$(DESIGN_TOP
 $(eval $(call physical_stage,cts,$(FLOW_BUILD)/scan_stitch/$(DESIGN_TOP).odb))
 $(eval $(call physical_stage,route_global,$(FLOW_BUILD)/cts/$(DESIGN_TOP).odb))
 $(eval $(call physical_stage,route_detail,$(FLOW_BUILD)/route_global/$(DESIGN_TOP).odb))
-$(eval $(call physical_stage,eco,$(FLOW_BUILD)/route_detail/$(DESIGN_TOP).odb))
+# The ECO stage runs in two sessions (flow/eco.tcl says why).
+$(FLOW_BUILD)/eco/inputs.sha256: $(FLOW_BUILD)/route_detail/$(DESIGN_TOP).odb flow/common.tcl flow/eco.tcl $(SDC_FILES) FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/eco/$(DESIGN_TOP).odb: $(FLOW_BUILD)/eco/inputs.sha256
+	ECO_PHASE=extract STAGE_DIR=$(@D) openroad -exit -no_splash -threads 8 -log $(@D)/extract.log flow/eco.tcl > /dev/null
+	ECO_PHASE=repair STAGE_DIR=$(@D) openroad -exit -no_splash -threads 8 -log $(@D)/log.txt flow/eco.tcl > /dev/null
+
+eco: $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb
 $(eval $(call physical_stage,eco_route,$(FLOW_BUILD)/eco/$(DESIGN_TOP).odb))
 $(eval $(call physical_stage,final,$(FLOW_BUILD)/eco_route/$(DESIGN_TOP).odb))
 
