@@ -1,7 +1,7 @@
 Second full pass
 ================
 
-The second pass took the frozen RTL (7c42895) on the fixed outline from synthesis to GDS in one `make gds`, in a build folder that started empty, and then ran `signoff run signoff/ssbs.toml --record` on the result. The flow scripts are those of commit 06fddc9 up to detailed routing; the ECO, ECO-route, final and GDS stages are those of the commit that records this pass. Stage times are at eight threads (four for the tree and global route) on a 15-core machine.
+The second pass took the frozen RTL (7c42895) on the fixed outline from synthesis to GDS in one `make gds`, in a build folder that started empty, and then ran `signoff run signoff/ssbs.toml --record` on the result. The flow scripts are those of commit 06fddc9 up to detailed routing; the ECO, ECO-route, final and GDS stages are those of commit 5b0dcb6. Two sign-off runs are recorded: full-2 (commit d3e7318) on the database without an ECO round, and full-3 (commit 5b0dcb6) on the database after it. Stage times are at eight threads (four for the tree and global route) on a 15-core machine.
 
 .. image:: full_pass2.png
    :alt: Routed block, M2 to M7 only: coefficient SRAM at the south-west corner, nine metric banks along the south edge
@@ -17,8 +17,10 @@ Flow stages
    route_global     967 s  0 overflow, 660,908 um, 82,823 nets, 81,706 cells, SLVT 7.3%
    (grt-2)                 setup -0.8 ps (g_bank[4] wd_in[127]), hold -2.9 ps, 3 slew misses (333.4 ps at most, limit 320)
    route_detail    1870 s  0 router markers
-   eco                     nets renamed, re-extracted: setup +5.8 ps, hold -5.8 ps, 0 electrical misses; no round
-   final             86 s  setup +5.8 ps (g_bank[2] wd_in[114]), hold -5.8 ps (scan_in to u_sequencer.in_data[29] SI)
+   eco                     nets renamed, re-extracted: setup +5.8 ps, hold -5.8 ps (185 endpoints), 0 electrical misses
+                           round: 188 hold buffers, 2 slew buffers, 356 nets rerouted
+   eco_route       1328 s  0 router markers (403 after the first iteration)
+   final                   setup +6.3 ps (g_bank[2] wd_in[114]), hold +4.9 ps
 
 The clock-tree figures equal those of cts-2 to the tenth of a picosecond, since the scripts and netlist are the same and the thread count was pinned:
 
@@ -38,34 +40,38 @@ The detailed-route stage's own timing was wrong: its SPEF read-back warned STA-1
 ECO round
 ---------
 
-With the extracted routed design the repair round inserted 188 hold buffers and 2 slew buffers and removed the wires of 356 nets. The detailed router then crashed with a segmentation fault just after reading the guides, once in the same session and once in a session of its own (the ``eco_route`` stage). Run once more by hand, it passed that point but reported 766,325 violations at 30% and 1,214,095 at 60% of its first iteration, at 32 GB, and was stopped. The cause is not found. The round is switched off in ``flow/eco.tcl``, so the routed design passes to the final stage unrepaired, and its misses are listed as open.
+With the extracted routed design the repair round inserted 188 hold buffers and 2 slew buffers and removed the wires of 356 nets. In its first form the stage renamed, extracted and repaired in one session. Its detailed route then crashed with a segmentation fault just after reading the guides, once in the same session and once in a session of its own (the ``eco_route`` stage); run once more by hand it reported 766,325 violations at 30% and 1,214,095 at 60% of its first iteration, at 32 GB, and was stopped. For full-2 the round was switched off.
 
-A first attempt at the final database lost the router's patches: the ECO stage extracted before writing its database, and extraction drops them. Sign-off then found 22,927 M2 minimum-area markers, 30,293 V1-in-M2 enclosure markers and 12 wire ends missing from the GDS. The stage now writes its database before extracting, and the figures below are from that database.
+The cause was the extraction: it drops the router's patches from the database in memory, so the round's database had lost them on every net, not only on the 356 that it rerouted. The same loss showed in a first attempt at the final database without a round, which wrote the ECO stage's database after extracting: sign-off found 22,927 M2 minimum-area markers, 30,293 V1-in-M2 enclosure markers and 12 wire ends missing from the GDS. The stage now runs in two sessions: the first renames, writes the database and then extracts; the second reads that database, with its patches, and the SPEF, and repairs. With that (commit 5b0dcb6) the ECO route took 1,328 s at eight threads (29.6 GB at its peak) and ended with 0 markers.
 
-Sign-off run
-------------
+Sign-off runs
+-------------
 
-``signoff run signoff/ssbs.toml --record`` on the final database (SIGNOFF_RESULT). Figures from its report:
-
-.. code-block:: text
-
-   setup_slack_ns   +0.0058  (func, SS: g_bank[2].u_bank.old_metric[0] to g_bank[2] SRAM wd_in)
-   hold_slack_ns    -0.0099  (func and shift, FF: scan_in[0] to u_sequencer.in_data[29]/SI; 8 endpoints, -18.4 ps in all)
-   power_mw         23.751   (workload run, TT)
-   ir drop VDD      6.18%    (43.3 mV at 121.23, 7.83 um; limit 3%); VSS within the limit
-   wire_length_um   533,050
-   die_area_um2     50,579,  cell_area_um2 11,463, 74,425 cells after synthesis
-
-Worst hold paths at FF in the functional mode:
+Both are ``signoff run signoff/ssbs.toml --record``, complete, on the final database. full-3 ended SIGNOFF OPEN: 24 checks pass, and rtl, ir, drc and electrical are open with their figures in ``signoff/pending``. Figures from their reports:
 
 .. code-block:: text
 
-   -9.9 ps  scan_in[0] (input port clocked by clk) -> u_sequencer.in_data[29]$_DFFE_PP_/SI
-   -2.7 ps  cfg_addr[0] (input port clocked by cfg_clk) -> u_cfg_bridge.port_addr[0]$_DFF_P_/D
-   -2.1 ps  cfg_rdata[15]$_SDFF_PN0_ -> cfg_rdata[20]$_SDFF_PN0_/SI
-   -1.5 ps  slot_tag[18]$_SDFFE_PP0P_ -> u_sequencer.slot_last$_SDFFE_PP0P_/SI
+                     full-2 (no ECO round)   full-3 (ECO round)
+   setup_slack_ns    +0.0058                 +0.0063   func SS: bank 2 read-back register to its SRAM's wd_in
+   hold_slack_ns     -0.0099                 +0.0011   func and shift FF
+   power_mw          23.751                  23.753    workload run, TT
+   ir drop VDD       6.18%                   6.19%     43.3 mV at 121.23, 7.83 um; limit 3%; VSS within it
+   wire_length_um    533,050                 533,140
+   cell_area_um2     11,463                  11,477
+   unbuffered ports  5                       4         cfg_rst_n, irq, pt_in_valid, scan_en (full-2 also scan_in[0])
 
-Worst setup paths at SS all run from a bank's read-back register into its own SRAM's write data, with 5.8 to 7.3 ps to spare.
+In full-2 hold missed at 8 endpoints at FF, the worst scan_in[0] to u_sequencer.in_data[29]/SI by 9.9 ps, and by 2.7 ps at cfg_addr[0]. Worst paths of full-3:
+
+.. code-block:: text
+
+   func, shift  FF hold   +1.1 ps  scan_in[3] -> u_correlator.g_lane[27].u_lane.sample_held[7]
+                          +2.5 ps  pt_in_data[35] -> u_passthru.stage1_data[35]
+   func, shift  SS hold  +12.7 ps  ssb_strobe -> u_sequencer.in_strobe
+   func         SS setup  +6.3 ps  g_bank[2].u_bank.old_metric[0] -> g_bank[2] SRAM wd_in
+
+The rtl comparison fails in both runs the same way: 291 of 291 outputs, 10,645 of 10,663 register next states and 1,506 of 1,516 SRAM inputs differ, with 1,973 registers of the final netlist paired with none (the correlator lanes' sample_held, product_i/q and coef_i/q, the slices and the phase aligner's partial products). equiv (final against synthesis) and every gate-level bench run pass, so the difference lies between the RTL and synthesis as the check reads them; the cause is not found.
+
+The DRC deck (109 of 544 windows) leaves 208 M4.S.2 markers along bank 0's east edge at x 119.49 um, and 2 V8.S.1-2 and 8 V8.W.1 markers at 36.7, 46.9 um beside the coefficient SRAM's corner; not yet explained.
 
 IR drop
 -------
@@ -75,13 +81,14 @@ The VDD drop gathers in the 7.9 um channel between bank 0 and bank 1 (x 120.6 to
 Own checks on the final database
 --------------------------------
 
-- Scan shift simulation: 16 chains of 678 to 679 flops, each shifted and checked at ``scan_out``, 10,860 scan flops; passes (86 s).
+- Scan shift simulation: 16 chains of 678 to 679 flops, each shifted and checked at ``scan_out``, 10,860 scan flops; passes (70 s).
 - Four-state reset simulation: no unknown control output after any reset; passes.
-- SLVT share: 5,985 of 81,706 cells (7.3%); passes.
-- Layout check (``tests/check_floorplan.py``): 14 of 15 items. Utilization is 53.2% of the core (cells, taps and macros), against the plan's 45 to 53%. The check counted the filler cells on its first run on a filled database (97.5%); fillers are now left out, as the plan's definition leaves them out.
+- SLVT share: 5,985 of 81,896 cells (7.3%); passes.
+- Layout check (``tests/check_floorplan.py``): 14 of 15 items. Utilization is 53.3% of the core (cells, taps and macros) after the ECO round (53.2% before it), against the plan's 45 to 53%. The check counted the filler cells on its first run on a filled database (97.5%); fillers are now left out, as the plan's definition leaves them out.
 - Hand-off views (``make views``): abstract LEF, SDC, SS and FF timing models, each model written in a session of its own; the read-back passes (666 signal pins, supply pins on M9). The FF model's clock-to-output at ``irq`` is 262.7 ps at the smallest load, against 415.8 ps in the SS model.
 
 Not run
 -------
 
-- The repair round of the ECO stage, and a DRC run over all 544 windows (sign-off's deck ran on 109 of them).
+- A DRC run over all 544 windows (sign-off's deck ran on 109 of them).
+- One ``make signoff`` from a clean checkout: this pass ran ``make gds`` from an empty build folder, and after each script change above make rebuilt only the stages whose inputs changed.

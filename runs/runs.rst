@@ -126,3 +126,23 @@ One row per flow run that decided something. Slack is setup at SS (0.63 V, 100 C
      - 208 M4.S.2, 10 V8 markers
      - 11,463 (sign-off's cell area)
      - full_pass2.rst
+   * - route-3
+     - 5b0dcb6
+     - ECO round and route, final database and GDS
+     - +6.3
+     - 0
+     - +4.9
+     - 0
+     - 0 router markers
+     - 25,857 with macros
+     - full_pass2.rst
+   * - full-3
+     - 5b0dcb6
+     - complete sign-off run (figures are sign-off's)
+     - +6.3
+     - 0
+     - +1.1
+     - 0
+     - 208 M4.S.2, 10 V8 markers
+     - 11,477 (sign-off's cell area)
+     - full_pass2.rst
