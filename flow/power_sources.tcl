@@ -1,6 +1,6 @@
 # Writes the [power] sources of signoff/ssbs.toml from the power-grid database: one feed point on each
 # full-height M9 strap of VDD and VSS at every landing row of the parent grid. The parent's straps cross the
-# block's M9 supply pins at a pitch of 32.4 um (three M9 pitches), starting 15.0 um above the die's lower edge,
+# block's M9 supply pins at a pitch of 32.4 um, starting 15.0 um above the die's lower edge,
 # as the integration notes of the interface document state. Run: openroad -exit flow/power_sources.tcl
 # with BUILD_DIR, DESIGN_TOP and OUT set; it writes the table to OUT, which is pasted into ssbs.toml.
 set landing_pitch 32.4
