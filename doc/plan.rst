@@ -446,7 +446,7 @@ RTL freeze and fixed outline
 
 RTL freeze is declared at commit 7c42895. Later RTL changes need a reason from a report, a review or a failing test.
 
-The first full pass placed 25,684 um2 of standard cells, tap cells and macros at global route, and detailed routing adds only fill. We fix the core at 577 rows, 311.58 x 155.79 um (2:1), which puts that area at 52.9%. 576 rows would give 53.1%. With the 2.16 um margin the die is 315.90 x 160.11 um, 50,578.7 um2. The floorplan script no longer sizes the core from synthesis.
+The first full pass placed 25,684 um2 of standard cells, tap cells and macros at global route, and we first fixed the core at 577 rows (52.9%). The ECO round of the second full pass then routed 25,857 um2, which is 53.3% of that core, because the tree and hold repair grew after placement. We therefore fix the core at 580 rows, 313.20 x 156.60 um (2:1), which puts the routed area of the second pass at 52.7% and leaves 0.3 points for repair. 579 rows would give 52.9%. With the 2.16 um margin the die is 317.52 x 160.92 um, 51,095.3 um2. The floorplan script does not size the core from synthesis.
 
 Regions
 ~~~~~~~
@@ -633,6 +633,8 @@ The specification's static IR-drop limit is 3% per rail at the typical corner, 2
      - 0.48 um, pairs at 10.8 um pitch
 
 No other power straps are placed on M3 to M7. Signals use M1 to M7. The supply pins are the M9 straps, and the IR-drop run feeds them where the parent grid lands, at the M9 pitch that the integration notes give. Of the 21 mV we plan 8 mV for the M9 and M8 mesh, 6 mV for the via stacks and rails, and 7 mV for the path from M8 through the M5 straps into the SRAM pins. The starting values are set against these shares, and the sign-off IR run decides them.
+
+The grid that the flow builds differs from the starting values in three ways. The M9 straps are 1.6 um wide. The M8 straps stay over the SRAMs, because an M8 strap over cell rows covers the M2 rails beneath it and leaves their via stacks no room. The M9 pitch is a quarter of the bank-pair pitch, 10.881 um, so that one whole strap of each net lies over the rows of every bank channel. At 10.8 um the straps drifted against the channels, and a strap that covered a channel's rows only in part got no via stack, which left the channel between banks 0 and 1 fed from one net's far strap (6.2% of VDD in the second full pass).
 
 Scan
 ----
