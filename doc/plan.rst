@@ -446,7 +446,7 @@ RTL freeze and fixed outline
 
 RTL freeze is declared at commit 7c42895. Later RTL changes need a reason from a report, a review or a failing test.
 
-The first full pass placed 25,684 um2 of standard cells, tap cells and macros at global route, and we first fixed the core at 577 rows (52.9%). The ECO round of the second full pass then routed 25,857 um2, which is 53.3% of that core, because the tree and hold repair grew after placement. We therefore fix the core at 580 rows, 313.20 x 156.60 um (2:1), which puts the routed area of the second pass at 52.7% and leaves 0.3 points for repair. 579 rows would give 52.9%. With the 2.16 um margin the die is 317.52 x 160.92 um, 51,095.3 um2. The floorplan script does not size the core from synthesis.
+The first full pass placed 25,684 um2 of standard cells, tap cells and macros at global route, and we first fixed the core at 577 rows (52.9%). The ECO round of the second full pass then routed 25,857 um2, which is 53.3% of that core, because the tree and hold repair grew after placement. The third pass's synthesis maps register arrays to flops before the generic pass, which adds 1.2% of cell area (9,711 um2 against 9,599 um2). We therefore fix the core at 582 rows, 314.28 x 157.14 um (2:1), which puts about 26,000 um2 at 52.6% and leaves 0.4 points for repair. With the 2.16 um margin the die is 318.60 x 161.46 um, 51,441.2 um2. The floorplan script does not size the core from synthesis.
 
 Regions
 ~~~~~~~

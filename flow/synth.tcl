@@ -34,15 +34,25 @@ hierarchy -check -top $top
 chformal -remove
 delete {t:$print}
 
+# REGISTER ARRAYS
+# read_slang turns unpacked arrays into memories. They are mapped to flops word by word before synth,
+# whose memory pass would first widen them (u_phase_align.stage_tag to three 40-bit words) and leave
+# the flops with word names that the RTL does not have.
+memory_collect
+memory_map
+
 # GENERIC SYNTHESIS
 # Booth recoding shortens the phase aligner's 18 x 9 half products by about 16 ps at placement.
 synth -top $top -flatten -noabc -booth
 opt -purge
 
 # FLOPS
-# Flops are named after the register they hold, which keeps equivalence checking register to register.
+# Flops are named after the register they hold, with the suffix _flop. flow/dff_map.v puts the register's
+# inverse on D, and the rtl check of signoff reads a flop named exactly after a register (or with _reg or
+# a cell type as suffix) as holding that register on D, which pairs every flop with the inverse of its
+# register. With _flop the check pairs each flop through its QN net, which keeps the register's name.
 splitnets
-yosys rename -wire {t:$_*DFF*}
+yosys rename -wire -suffix _flop {t:$_*DFF*}
 dfflegalize -cell {$_DFF_P_} x -cell {$_DFF_N_} x -cell {$_DFFSR_PNN_} x
 techmap -map flow/dff_map.v
 dfflibmap -liberty $seq_lib {*}$dont_use
