@@ -123,11 +123,23 @@ if {$work} {
   dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
-  utl::info FLW 80 "[dict size $touched] nets rerouted"
+  utl::info FLW 80 "[dict size $touched] nets touched by the round"
 
   # The new and rerouted nets get guides here. The detailed router runs in a session of its own
   # (flow/eco_route.tcl): started in this one, after the repair, it crashed with a segmentation fault.
   global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+
+  # Routed on top of the old wires, the third pass's round stopped with DRT-1231 (a scan enable pin of an
+  # untouched flop beside a new buffer without an access point). Every signal wire is therefore removed,
+  # and the ECO route routes the whole block again along the kept guides.
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  utl::info FLW 85 "wires of all $cleared routed signal nets removed"
 } else {
   utl::info FLW 82 "the routed design meets its limits, so the ECO changes nothing"
 }
@@ -141,5 +153,5 @@ set file [open $stage_dir/report.txt w]
 puts $file "ECO\n"
 puts $file "routed design: setup [format %.1f [expr {1e12 * $setup_before}]] ps at SS,\
   hold [format %.1f [expr {1e12 * $hold_before}]] ps at FF, $electrical_before electrical violations"
-puts $file [expr {$work ? "round run, [dict size $touched] nets rerouted" : "no round needed"}]
+puts $file [expr {$work ? "round run, [dict size $touched] nets touched, all $cleared signal nets rerouted" : "no round needed"}]
 close $file
