@@ -146,3 +146,53 @@ One row per flow run that decided something. Slack is setup at SS (0.63 V, 100 C
      - 208 M4.S.2, 10 V8 markers
      - 11,477 (sign-off's cell area)
      - full_pass2.rst
+   * - cts-4
+     - d7109d7
+     - clock tree, clean clone
+     - -14.9
+     - not recorded
+     - -2.4
+     - not run
+     - not run
+     - not recorded
+     - full_pass3.rst
+   * - grt-3
+     - d7109d7
+     - global route with repair
+     - -12.6
+     - -177.5
+     - -5.5
+     - 0
+     - not run
+     - 26,014 with macros
+     - full_pass3.rst
+   * - route-4
+     - d7109d7
+     - detailed route; ECO route stopped with DRT-1231
+     - +13.9
+     - 0
+     - -10.3 (extracted)
+     - 0
+     - 0 router markers
+     - not recorded
+     - full_pass3.rst
+   * - route-5
+     - 356f82b
+     - ECO round, full reroute, final database and GDS
+     - +14.5
+     - 0
+     - +2.9
+     - 0
+     - 0 router markers
+     - 26,041 with macros
+     - full_pass3.rst
+   * - full-4
+     - 356f82b
+     - complete sign-off run (figures are sign-off's)
+     - +14.5
+     - 0
+     - +2.9
+     - 0
+     - 210 M4.S.2 (tool row)
+     - 11,658 (sign-off's cell area)
+     - full_pass3.rst
