@@ -60,19 +60,19 @@ Each fault below was shown on the plan with a concrete failing case, and the pla
      - high
      - The core is sized as (macros + synthesized cells with flops at ``SDFHx1`` size, grown 15%) / 0.53, first cut about 305 x 152 um. Utilization is measured on the routed design, and the outline is fixed at RTL freeze from the first full pass.
      - The utilization script on the first full pass and on each later routed run
-     - open: 50.4% after detailed placement in run place-2; the routed figure is not measured yet
+     - passes: 52.7% on the routed design of the third full pass (full-4), with the outline fixed at 582 rows
    * - DR-9
      - The coefficient SRAM rotated by 90 degrees put its 521 M4 pins side by side on one line at 48 nm, where the right-way-only M4 gives them no access points, and turned its supply pins parallel to the M5 straps.
      - medium
      - All macros are placed unrotated (N, FN, S or FS), with the pin edge facing their logic.
      - The floorplan check of macro orientation, and a detailed route with no pin-access errors
-     - orientation check passes; detailed route not run
+     - passes: orientation check, and detailed and ECO route of the third full pass with 0 markers and no pin-access error on an SRAM pin
    * - DR-10
      - Liberty charges about 1.3 pJ per SRAM clock edge on top of the estimates of 2.0 and 0.6 mW, so ungated banks come to about 3.7 mW each and all SRAMs to about 38 mW, beyond the IR budget. The 50 ps input hold would also cost about five buffers on each of the 1,506 SRAM inputs.
      - medium
      - A clock gate on each SRAM clock pin opens a bank only on its access cycles. The SRAM clock branches are about 70 ps early to cover the input hold, and the grid is sized for Liberty and the estimates together.
      - Power and IR drop in the full sign-off run, and the hold-buffer count after the clock tree
-     - open: power, IR drop and hold buffers not measured yet
+     - passes: 24.65 mW (9.34 mW in the SRAMs) and IR drop of 0.89% (VDD) and 1.86% (VSS) in full-4; SRAM clocks 73.5 to 81.7 ps early at FF and 5,079 hold buffers after the tree (cts-4)
    * - DR-11
      - With the bridge halves reset together, a write 1 to clear in flight when the configuration reset alone asserted could be applied, then the bridge reset, then the request taken again after the release and applied a second time. The second write cleared an event that had arrived during the reset.
      - high
