@@ -24,7 +24,6 @@ def fail(message):
 # TECHNOLOGY
 # The platform's .lyt names its LEFs relative to the folder of the DEF being read. Streamed from anywhere
 # else, the vias they define are lost with only a warning, so the list is replaced by absolute paths.
-# Macros are built from their LEF even where it names a foreign cell, since the kit has no SRAM layout.
 # Placement blockages and regions are left out, since they are no layout.
 for path in lefs + cell_gds:
     if not os.path.exists(path):
@@ -50,13 +49,14 @@ if not layout.has_cell(top):
 
 # CELL LAYOUTS
 # Cells that the kit draws are emptied of their LEF shapes and filled from its GDS. The SRAMs have no
-# layout in the kit and keep the pins and outline of their LEF.
+# layout in the kit, so they are written as empty cells, as the platform's own streaming does. Their LEF
+# shapes are an abstract, and drawn as metal they would be checked against each other by the deck.
 library = pya.Layout()
 for path in cell_gds:
     library.read(path)
 drawn = {cell.name for cell in library.each_cell()}
 for cell in layout.each_cell():
-    if cell.name in drawn:
+    if cell.name in drawn or cell.name.startswith("fakeram"):
         cell.clear()
 for path in cell_gds:
     layout.read(path)
@@ -75,9 +75,12 @@ check.read(gds_file)
 tops = [cell.name for cell in check.top_cells()]
 if tops != [top]:
     fail(f"top cells are {tops}, not {top}")
-empty = sorted(cell.name for cell in check.each_cell() if cell.is_empty())
+empty = sorted(cell.name for cell in check.each_cell() if cell.is_empty() and not cell.name.startswith("fakeram"))
 if empty:
     fail(f"empty cells: {' '.join(empty)}")
+srams = sorted(cell.name for cell in check.each_cell() if cell.name.startswith("fakeram"))
+if len(srams) != 2 or any(not check.cell(name).is_empty() for name in srams):
+    fail(f"the SRAM cells are not two empty cells: {' '.join(srams)}")
 with open(lefs[0]) as file:
     lef_vias = set(re.findall(r"^VIA (\S+)", file.read(), re.MULTILINE))
 with open(def_file) as file:
@@ -86,5 +89,4 @@ missing = sorted(name for name in used if not check.has_cell(f"VIA_{name}") or c
 if missing:
     fail(f"vias of the technology LEF have no layout: {' '.join(missing)}")
 masters = {cell.name for cell in check.each_cell()} - {top}
-sram = sorted(name for name in masters if name.startswith("fakeram"))
-print(f"[INFO GDS] {gds_file}: top {top}, {len(masters)} cells beneath it, {len(used)} LEF vias, SRAMs {' '.join(sram)}")
+print(f"[INFO GDS] {gds_file}: top {top}, {len(masters)} cells beneath it, {len(used)} LEF vias, empty SRAM cells {' '.join(srams)}")
