@@ -196,3 +196,23 @@ One row per flow run that decided something. Slack is setup at SS (0.63 V, 100 C
      - 210 M4.S.2 (tool row)
      - 11,658 (sign-off's cell area)
      - full_pass3.rst
+   * - full-5
+     - 3089142
+     - uninterrupted ``make signoff`` from a clean checkout, complete sign-off run
+     - +11.6
+     - 0
+     - +1.4
+     - 0
+     - 210 M4.S.2 (tool row)
+     - 11,662 (sign-off's cell area)
+     - full_pass4.rst
+   * - gds-check
+     - f78ead0
+     - GDS streamed again with empty SRAM cells, sign-off drc and lvs
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - full_pass4.rst
