@@ -270,3 +270,5 @@ Clock and scan
 
 Views
    The hand-off views (abstract LEF, constraints, a timing model for each of the SS and FF corners, netlist and SPEF) are written by ``make views`` from the final database. Each timing model is written in a session with only its own corner loaded, and the clock ports carry no driving cell in the models, so that the parent times its own clock driver once.
+
+   The GDS holds the ten SRAMs as empty cells named ``fakeram7_64x256`` and ``fakeram_256x128``, because the kit has no layout for them. Integration merges each memory's own layout into those cells.
