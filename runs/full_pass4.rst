@@ -62,10 +62,19 @@ The final DEF of this pass was streamed again with the new script and ``signoff 
            note: the deck ran on 109 of the die's 544 windows; --seed draws others
            note: nothing fails under the pending row ssbs:drc:rule/M4.S.2 in signoff 1.6d
 
-The tool row and ``tests/check_macro_spacing.py``, which stood in for it, were removed, since the deck now checks the own M4 against the SRAM pins itself.
+``make gds`` then streamed the same database with the new script in the clean clone, and ``signoff run signoff/ssbs.toml --record`` (full-6) ran on it with no pending row:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1549 s
+   PASS  routing      5 of 5 items passed, 2740 s
+   SIGNOFF PASS ssbs: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal full-5's, and it wrote them to ``runs/signoff.csv``. The tool row and ``tests/check_macro_spacing.py``, which stood in for it, were removed, since the deck now checks the own M4 against the SRAM pins itself.
 
 Not run
 -------
 
 - A DRC run over all 544 windows (the deck ran on 109).
-- ``make signoff`` with the new GDS script from a clean checkout. The GDS stage and the sign-off run were repeated on this pass's final database (full-6).
+- ``make signoff`` with the new GDS script from a clean checkout. Only the GDS stage and the sign-off run were repeated on this pass's final database.
+- The lock check had no locked copy beside either clone, so it compared nothing in full-5 and full-6.

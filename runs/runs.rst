@@ -216,3 +216,13 @@ One row per flow run that decided something. Slack is setup at SS (0.63 V, 100 C
      - 0
      - not run
      - full_pass4.rst
+   * - full-6
+     - f78ead0
+     - full-5's database streamed again, complete sign-off run (SIGNOFF PASS)
+     - +11.6
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 11,662 (sign-off's cell area)
+     - full_pass4.rst

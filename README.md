@@ -4,7 +4,7 @@ Mohaka-SSBS is the FR2 SSB beam-sweep synchronizer of an mmWave handset modem, b
 
 ![Routed block, M2 to M7 only, 318.6 x 161.5 um die: coefficient SRAM at the south-west corner, nine metric banks along the south edge](runs/full_pass4.png)
 
-The fourth full pass (runs/full_pass4.rst) built the block to GDS in one uninterrupted `make signoff` from a clean checkout of commit 3089142, and every step passed. Its sign-off run (full-5) ended SIGNOFF OPEN, with only the M4.S.2 markers between the bank SRAM abstract's own rail and pins open. The GDS script now writes the SRAMs as empty cells, as the platform's own streaming does, so that sign-off reads them as black boxes. On that pass's database streamed again, drc and lvs pass (gds-check), and the sign-off run full-6 gives the verdict in the table below.
+The fourth full pass (runs/full_pass4.rst) built the block to GDS in one uninterrupted `make signoff` from a clean checkout of commit 3089142, and every step passed. Its sign-off run (full-5) ended SIGNOFF OPEN, with only the M4.S.2 markers between the bank SRAM abstract's own rail and pins open. The GDS script now writes the SRAMs as empty cells, as the platform's own streaming does, so that sign-off reads them as black boxes. On that pass's database, streamed again with the new script, `signoff run signoff/ssbs.toml --record` (full-6) ends **SIGNOFF PASS**: 27 checks pass, and lock, frozen, antenna, rebuilt, levels, faults and record have nothing to judge there. The GDS script change has not yet run inside a whole `make signoff` from a clean checkout.
 
 RTL freeze is declared at commit 7c42895, the last commit that changed `rtl/`. From then on an RTL change needs a reason from a report, a review or a failing test. The outline is fixed at a 314.28 x 157.14 um core (582 rows, 2:1) inside a 318.60 x 161.46 um die (51,441.2 um2), which holds the routed cells, taps and macros of the third and fourth passes at 52.7%.
 
@@ -24,7 +24,7 @@ Figures from the sign-off run of the fourth full pass (full-5, the `signoff run`
 | scan | 16 chains | 16 chains of 678 to 679 flops, 2 lockup latches; scan shift simulation passes on the final database | full-5, 3089142 |
 | routing | no overflow, M1 to M7 for signals | 0 overflow at global route, 0 router markers after detailed and ECO route; signoff routing passes | full-5, 3089142 |
 | RTL against layout | register-by-register comparison | rtl passes (926 of 34,421 points by random runs); equiv and gatesim pass | full-5, 3089142 |
-| DRC and LVS | no class of error beyond a stock block's | full-5: LVS passes, 210 M4.S.2 markers between a bank SRAM abstract's own rail and pins; with the SRAMs streamed as empty cells, drc and lvs pass on 109 of 544 windows | full-5; gds-check, f78ead0 |
+| DRC and LVS | no class of error beyond a stock block's | full-5: LVS passes, 210 M4.S.2 markers between a bank SRAM abstract's own rail and pins; with the SRAMs streamed as empty cells, drc (109 of 544 windows) and lvs pass | full-5; full-6, f78ead0 |
 | electrical | Liberty and SDC limits, a buffer at each port | 0 slew or capacitance misses, 0 unbuffered ports | full-5, 3089142 |
 | outline | 2:1, 53% utilization at RTL freeze | 314.28 x 157.14 um core; 52.7% utilization on the final database | full-5, 3089142 |
 | SLVT share | at most 35% of cells | 6.4% (5,495 of 85,244) | full-5, 3089142 |
