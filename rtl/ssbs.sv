@@ -61,6 +61,21 @@ module ssbs #(
     .rst_out_n(cfg_core_rst_n)
   );
 
+  // The bridge's compute half stays in reset until the configuration half's reset release has come back
+  // through a synchronizer, by which time its request level has been cleared. A short rst_n pulse could
+  // otherwise let the compute half sample the old request level and perform a held access twice.
+  logic cfg_core_seen;
+  logic bridge_rst_n;
+
+  ssbs_sync u_cfg_core_seen_sync (
+    .clk     (clk),
+    .rst_n   (rst_sync_n),
+    .async_in(cfg_core_rst_n),
+    .sync_out(cfg_core_seen)
+  );
+
+  assign bridge_rst_n = rst_sync_n & cfg_core_seen;
+
   // PASS-THROUGH
   ssbs_passthru u_passthru (
     .clk         (clk),
@@ -91,7 +106,7 @@ module ssbs #(
     .cfg_ack       (cfg_ack),
     .cfg_rdata     (cfg_rdata),
     .clk           (clk),
-    .rst_n         (rst_sync_n),
+    .rst_n         (bridge_rst_n),
     .acc_req       (acc_req),
     .acc_we        (acc_we),
     .acc_addr      (acc_addr),

@@ -92,3 +92,11 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_segments_per_sample"
 min = 72
+
+# OUTLINE
+# Fixed at RTL freeze: a 2:1 core of 582 rows (314.28 x 157.14 um) at 53% utilization, inside a
+# 318.60 x 161.46 um die.
+[[goal]]
+figure = "die_area_um2"
+min = 51441.0
+max = 51441.3
