@@ -356,6 +356,190 @@ def strobes_case(lanes=32):
     return case, run
 
 
+# STROBE AND SAMPLE IN ADJACENT CYCLES
+def add_replica(values, rng, coefs, hyp, end, factor):
+    # Adds the replica onto what the lines already hold, so peaks of several windows can overlap
+    for tap in range(model.TAPS):
+        replica = scale(conjugate(tap_coefficient(coefs, hyp, tap)), factor)
+        pols = []
+        for pol, rotation in enumerate(((1, 0), (0, 1))):
+            value = multiply(replica, rotation)
+            old = values[end - tap][pol]
+            pols.append((clip8(old[0] + value[0]), clip8(old[1] + value[1])))
+        values[end - tap] = tuple(pols)
+
+
+STROBE_PEAKS = (2, 5, 7)                     # hypothesis peaking at lag 0 of windows 0, 1 and 2
+
+
+def strobe_sample_layout(wrong_window=None):
+    layout = Layout()
+    layout.samples(model.TAPS + 4)
+    lines = {}
+
+    # Window 0: strobe in the cycle after a sample, with the slot issuer idle
+    lines["before"] = len(layout) - 1
+    lines["first"] = len(layout)
+    layout.samples(model.LAGS)
+    layout.strobe(lines["first"], GAP - 1)
+
+    # Window 1: a sample in the cycle before the strobe waits behind the slots of lag 31 of window 0
+    lines["held"] = len(layout)
+    layout.samples(1, 29)
+    lines["second"] = len(layout)
+    layout.samples(1, 51)
+    layout.strobe(lines["second"], 50)
+    layout.samples(model.LAGS - 1)
+
+    # Window 2: strobe in the cycle of a sample
+    layout.samples(4)
+    lines["same"] = len(layout)
+    layout.samples(1)
+    layout.strobe(lines["same"], 0)
+    lines["third"] = len(layout)
+    layout.samples(model.LAGS + 2)
+
+    # The reading under which the sample next to the strobe is lag 0, as a strobe one cycle before that sample
+    moved = {0: ("first", "before"), 1: ("second", "held"), 2: ("same", "same")}
+    if wrong_window is not None:
+        strobe_line, sample_line = moved[wrong_window]
+        del layout.leads[lines[strobe_line]]
+        layout.strobe(lines[sample_line], 1)
+    return layout, lines
+
+
+def strobe_sample_case(lanes=32, wrong_window=None):
+    rng = random.Random(1013)
+    layout, lines = strobe_sample_layout(wrong_window)
+    coefs = random_coefs(rng)
+    values = fill_noise(rng, len(layout), 8)
+    for hyp, start in zip(STROBE_PEAKS, ("first", "second", "third")):
+        add_replica(values, rng, coefs, hyp, lines[start], 4)
+    case = Case("strobe_sample", 3, 1, coefs, values, layout, lanes=lanes)
+    run = case.simulate()
+    if wrong_window is not None:
+        return case, run
+
+    assert [record.outcome for record in run.strobes] == ["opened"] * 3
+    starts = [lines["first"], lines["second"], lines["third"]]
+    assert [record.line for record in run.lags] == [line for start in starts for line in range(start, start + 32)]
+    held = next(record for record in run.lags if record.line == lines["second"])
+    assert held.shift_cycle == held.port_cycle + 2
+    peaks = [(result_fields(word)["hyp"], result_fields(word)["ssb"], result_fields(word)["lag"])
+             for word in run.ranker.words()[:3]]
+    assert sorted(peaks) == sorted(zip(STROBE_PEAKS, range(3), (0, 0, 0))), peaks
+
+    # Each wrong reading moves its window's peak to lag 1
+    for window, hyp in enumerate(STROBE_PEAKS):
+        _, other = strobe_sample_case(lanes, window)
+        labels = {(entry.hyp, entry.ssb, entry.lag) for entry in other.ranker.entries}
+        assert (hyp, window, 1) in labels and (hyp, window, 0) not in labels, (window, labels)
+        case.notes.append(f"window {window}: the sample next to the strobe as lag 0 puts h{hyp} at lag 1")
+    return case, run
+
+
+# RANKER TIES
+PERIOD = 20
+
+
+def periodic_values(rng, count, amplitude):
+    pattern = [noise(rng, amplitude) for _ in range(PERIOD)]
+    return [(pattern[line % PERIOD], times_j(pattern[line % PERIOD])) for line in range(count)]
+
+
+def matched_coefs(values, end, divisor):
+    # Tap i holds conj(x[end - i]) / divisor, so the lag ending at `end` correlates in phase
+    taps = []
+    for tap in range(model.TAPS):
+        sample = values[end - tap][0]
+        taps.append((max(-8, min(7, round(sample[0] / divisor))), max(-8, min(7, round(-sample[1] / divisor)))))
+    return [taps[seg * model.LANES:(seg + 1) * model.LANES] for seg in range(model.SEGMENTS)]
+
+
+def offered(run):
+    offers = []
+    for record in run.lags:
+        if record.sweep == run.sweeps - 1:
+            for hyp in range(model.HYPOTHESES):
+                value = run.banks[hyp].read(model.metric_address(record.ssb, record.lag))
+                offers.append((value, hyp, record.ssb, record.lag))
+    return offers
+
+
+def labels(run):
+    return [(entry.hyp, entry.ssb, entry.lag, entry.metric) for entry in run.ranker.entries]
+
+
+RANK_HYPS = (1, 4, 8)
+
+
+def rank_ties_case(lanes=32):
+    # With a period of 20 samples, lags 2 and 22 of window 0 and lag 15 of window 1 see the same 128 samples
+    rng = random.Random(1014)
+    layout = standard_layout(2, spacers=(15,))
+    values = periodic_values(rng, len(layout), 100)
+    coefs = random_coefs(rng)
+    for hyp in RANK_HYPS:
+        coefs[hyp] = matched_coefs(values, layout.lag_line[(0, 2)], 14)
+    case = Case("rank_ties", 2, 1, coefs, values, layout, lanes=lanes)
+    run = case.simulate()
+    offers = offered(run)
+    top = max(offer[0] for offer in offers)
+    equal = [(hyp, ssb, lag) for value, hyp, ssb, lag in offers if value == top]
+    expected = [(hyp, ssb, lag) for ssb, lag in ((0, 2), (0, 22), (1, 15)) for hyp in RANK_HYPS]
+    assert equal == expected, equal
+    assert labels(run) == [entry + (top,) for entry in expected[:8]], labels(run)
+    case.notes.append(f"nine offers of {top} for eight places, the last (h8 SSB 1 lag 15) is left out")
+    return case, run
+
+
+def rank_saturated_case(lanes=32):
+    # With x = -128 - 128j every lag sees the same taps. Hypothesis 6 (c = -8 - 8j) saturates three sweeps
+    # before the end, hypothesis 3 (c = -7 - 7j) only in the last one, and hypothesis 3 is offered first.
+    # At 16 lanes an odd sweep count keeps the polarization order visible, so hypothesis 3 saturates a sweep early.
+    rng = random.Random(1015)
+    sweeps = 11 if lanes == 32 else 23
+    layout = standard_layout(sweeps, priming_gap=8, trailing=1)
+    coefs = random_coefs(rng)
+    coefs[3] = [[(-7, -7)] * model.LANES for _ in range(model.SEGMENTS)]
+    coefs[6] = [[(-8, -8)] * model.LANES for _ in range(model.SEGMENTS)]
+    second = (-128, -128) if lanes == 32 else (127, 127)
+    values = [((-128, -128), second)] * len(layout)
+    case = Case("rank_saturated", 1, sweeps, coefs, values, layout, lanes=lanes)
+    run = case.simulate()
+    first = run.lag(0, 0).hypotheses
+    sums = [sum(record.hypotheses[hyp].metric for record in run.lags if record.lag == 0) for hyp in range(9)]
+    last = sum(record.hypotheses[3].metric for record in run.lags if record.lag == 0 and record.sweep == sweeps - 1)
+    assert model.METRIC_MAX < sums[3] < sums[6], sums
+    assert lanes != 32 or sums[3] - last < model.METRIC_MAX
+    saturated = [(hyp, ssb, lag) for value, hyp, ssb, lag in offered(run) if value == model.METRIC_MAX]
+    assert saturated == [(hyp, 0, lag) for lag in range(model.LAGS) for hyp in (3, 6)], saturated
+    assert labels(run) == [(hyp, 0, lag, model.METRIC_MAX) for lag in range(4) for hyp in (3, 6)], labels(run)
+    case.notes.append(f"sweep metrics {first[3].metric} (h3) and {first[6].metric} (h6) over {sweeps} sweeps, "
+                      f"unsaturated sums {sums[3]} and {sums[6]}")
+    return case, run
+
+
+def rank_zero_case(lanes=32):
+    # Only hypothesis 5 has coefficients, and only lags 29 to 31 see nonzero samples
+    layout = standard_layout(1)
+    zero = ((0, 0), (0, 0))
+    values = [zero] * len(layout)
+    for lag in (29, 30, 31):
+        values[layout.lag_line[(0, lag)]] = ((-128, -128), (-96, -96))
+    silent = [[(0, 0)] * model.LANES for _ in range(model.SEGMENTS)]
+    coefs = [silent] * model.HYPOTHESES
+    coefs[5] = [[(-8, -8)] * model.LANES for _ in range(model.SEGMENTS)]
+    case = Case("rank_zero", 1, 1, coefs, values, layout, lanes=lanes)
+    run = case.simulate()
+    metrics = [run.lag(0, lag).hypotheses[5].metric for lag in (29, 30, 31)]
+    assert metrics[0] == 0 and 0 < metrics[1] < metrics[2], metrics
+    expected = [(5, 0, 31, metrics[2]), (5, 0, 30, metrics[1])] + [(hyp, 0, 0, 0) for hyp in range(6)]
+    assert labels(run) == expected, labels(run)
+    case.notes.append(f"h5 lags 30 and 31 at {metrics[1]} and {metrics[2]} over the first six zeros offered")
+    return case, run
+
+
 # NR PSS
 def pss_sequence(nid2):
     x = [0, 1, 1, 0, 1, 1, 1]
@@ -1055,7 +1239,7 @@ def describe(case, run):
 
 
 BUILDERS = [workload_case, dr1_case, dr2_case, peak_case, overrun_case, strobes_case, pss_checked, short_case,
-            saturate_case]
+            saturate_case, strobe_sample_case, rank_ties_case, rank_saturated_case, rank_zero_case]
 
 
 def main():
