@@ -58,17 +58,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=dr1_quant",
-      "+test=dr2_round",
+      "+test=dr1_quant,dr2_round",
       "+test=dr4_peak",
       "+test=overrun",
-      "+test=strobes",
+      "+test=strobes,strobe_sample",
       "+test=abort",
       "+test=rst_compute",
       "+test=rst_cfg",
       "+test=collide",
       "+test=pss",
-      "+test=saturate"
+      "+test=saturate,rank_ties",
+      "+test=rst_short"
     ]
   },
   "spec": "doc/plan.rst",

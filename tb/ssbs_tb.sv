@@ -1705,12 +1705,133 @@ module ssbs_tb;
     cfg_reset_w1c_run(1, latency_base, span);
   endtask
 
+  // SHORT COMPUTE RESET WITH A HELD START
+  // The request is captured one cfg_clk period before the edge that takes it, and rst_n falls `offset` ns after
+  // that edge, for `low` ns, with a clk edge `clk_lead` ns after the fall. START is the held write because a
+  // second execution meets the run that the first one started and sets START_BUSY, where a write 1 to clear
+  // would look the same after one execution or two.
+  task automatic short_reset_start(input real offset, input real low, input real clk_lead, output bit twice);
+    realtime     fall;
+    realtime     capture;
+    logic [31:0] status;
+    logic [31:0] ignored;
+    string       outcome;
+    fall = clk_edge_at(clk_edges + 24) - clk_lead;
+    capture = fall - offset - CFG_PERIOD_NS;
+    forever begin
+      @(negedge cfg_clk);
+      if (capture - $realtime < CFG_LOW_NS)
+        fail("bench: a short reset was scheduled too late");
+      if (capture - $realtime < CFG_LOW_NS + CFG_PERIOD_NS)
+        break;
+    end
+    cfg_rise_at = capture;
+    fork
+      begin
+        cfg_issue(1'b1, REG_CTRL, CTRL_START);
+        cfg_complete(ignored);
+      end
+      begin
+        #(fall - $realtime);
+        if (!cfg_busy)
+          fail("bench: START was acknowledged before rst_n asserted");
+        rst_n = 0;
+        #(low);
+        rst_n = 1;
+      end
+    join
+
+    reg_read(REG_STATUS, status);
+    twice = status[12];
+    outcome = !status[0] ? "START lost" : twice ? "START performed twice" : "START performed once";
+    $display("rst_n low %0.3f ns from %0.3f ns after the taking cfg_clk edge, clk edge %0.3f ns after the fall: %s",
+             low, offset, clk_lead, outcome);
+    if (!status[0])
+      defer_error($sformatf("START held through a %0.3f ns rst_n pulse at %0.3f ns did not start a run", low, offset));
+    else if (twice)
+      defer_error($sformatf("START held through a %0.3f ns rst_n pulse at %0.3f ns was performed twice (START_BUSY)",
+                            low, offset));
+    reg_expect(REG_IRQ_STATUS, 1, 0, "IRQ_STATUS.DONE after a short rst_n");
+    expect_irq(0, "after a short rst_n");
+
+    reg_write(REG_CTRL, CTRL_ABORT);
+    reg_write(REG_STATUS, STATUS_STICKY);
+    reg_expect(REG_STATUS, STATUS_RUNNING | STATUS_STICKY, 0, "STATUS after ABORT");
+  endtask
+
+  task automatic test_rst_short();
+    real offsets [12] = '{0.1, 0.4, 1.0, 2.0, 3.0, 3.9, 0.6, 1.4, 2.5, 0.2, 1.7, 0.3};
+    real lows [12] = '{1.8, 1.8, 1.8, 1.8, 1.8, 1.8, 0.5, 0.5, 0.3, 3.5, 0.3, 1.2};
+    real leads [12] = '{2.0, 2.0, 2.0, 2.0, 2.0, 2.0, 0.7, 0.7, 0.4, 3.7, 0.9, 1.6};
+    int  doubled;
+    bit  twice;
+    power_up();
+    check_reset_values(0, 0);
+    reg_write(REG_CONFIG, 32'h0000_0000);
+    doubled = 0;
+    foreach (offsets[point]) begin
+      short_reset_start(offsets[point], lows[point], leads[point], twice);
+      doubled += twice;
+    end
+    $display("short rst_n pulses: START performed twice at %0d of %0d phases", doubled, $size(offsets));
+  endtask
+
+  task automatic test_strobe_sample();
+    logic [31:0] entry;
+    bit          found [3];
+    test_case("strobe_sample");
+
+    // Peaks of hypotheses 2, 5 and 7 end on the first sample after each window's strobe
+    found = '{0, 0, 0};
+    for (int index = 0; index < 8; index++) begin
+      entry = case_results[index];
+      for (int window = 0; window < 3; window++)
+        if (entry[31] && entry[30:27] == (window == 0 ? 2 : window == 1 ? 5 : 7) && entry[26:21] == window
+            && entry[20:16] == 0)
+          found[window] = 1;
+    end
+    if (!found[0] || !found[1] || !found[2])
+      fail("the strobe_sample case does not put its three peaks at lag 0");
+  endtask
+
+  // Results sorted by metric, equal metrics in offer order (SSB, lag, hypothesis), empty entries last
+  task automatic check_offer_order(input string what);
+    logic [31:0] entry;
+    logic [31:0] previous;
+    for (int index = 0; index < 8; index++) begin
+      reg_read(REG_RESULT + 12'(index), entry);
+      if (index > 0 && entry[31]) begin
+        if (!previous[31] || entry[15:0] > previous[15:0])
+          fail($sformatf("%s: RESULT%0d is 0x%08h after 0x%08h", what, index, entry, previous));
+        if (entry[15:0] == previous[15:0] && {entry[26:16], entry[30:27]} <= {previous[26:16], previous[30:27]})
+          fail($sformatf("%s: RESULT%0d (0x%08h) ties with RESULT%0d (0x%08h) and was offered earlier",
+                         what, index, entry, index - 1, previous));
+      end
+      previous = entry;
+    end
+  endtask
+
+  task automatic test_rank_ties();
+    longint seen;
+    test_case("rank_ties");
+    check_offer_order("nine equal metrics");
+
+    load_case("rank_saturated");
+    prepare_case();
+    full_case_run(1, 0, seen);
+    check_offer_order("ties at 65535");
+
+    load_case("rank_zero");
+    prepare_case();
+    full_case_run(1, 0, seen);
+    check_offer_order("zero metrics");
+    if (case_results[7] !== 32'h8000_0000 + (32'd5 << 27))
+      fail("the rank_zero case does not end its results with hypothesis 5 at metric 0");
+  endtask
+
   // MAIN
-  initial begin : main
-    string test;
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
-    $display("test %s, clk period %0.3f ns, cfg_clk period %0.3f ns", test, clk_period, CFG_PERIOD_NS);
+  // A run may name several tests, separated by commas, to stay within the twelve runs that sign-off allows.
+  task automatic run_test(input string test);
     if (test == "workload")
       test_workload();
     else if (test == "dr4_peak")
@@ -1725,8 +1846,30 @@ module ssbs_tb;
       test_rst_cfg();
     else if (test == "saturate")
       test_saturate();
+    else if (test == "rst_short")
+      test_rst_short();
+    else if (test == "strobe_sample")
+      test_strobe_sample();
+    else if (test == "rank_ties")
+      test_rank_ties();
     else
       test_case(test);
+  endtask
+
+  initial begin : main
+    string tests;
+    string test;
+    int    start;
+    if (!$value$plusargs("test=%s", tests))
+      tests = "workload";
+    start = 0;
+    for (int index = 0; index <= tests.len(); index++)
+      if (index == tests.len() || tests.substr(index, index) == ",") begin
+        test = tests.substr(start, index - 1);
+        start = index + 1;
+        $display("test %s, clk period %0.3f ns, cfg_clk period %0.3f ns", test, clk_period, CFG_PERIOD_NS);
+        run_test(test);
+      end
     $display("pass-through beats checked: %0d, longest access: %0d cfg_clk cycles", pt_beats, cfg_latency_max);
     conclude();
   end
