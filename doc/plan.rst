@@ -681,5 +681,13 @@ The bit-exact Python model implements the rules above and writes the stimulus an
      - the cases of Interface, section Requests that meet
    * - ``pss``
      - a PSS replica stored as ``conj(r[127 - i])`` gives its peak at the expected lag
+   * - ``strobe_sample``
+     - a strobe in a sample's cycle, one cycle after a sample, and one cycle after a sample that waits in the holding register behind slot 71, each with a peak at lag 0 that a lag count off by one moves to lag 1
+   * - ``rank_ties``
+     - nine equal metrics for eight places, a tie at 65535 between sums that saturate in different sweeps, and zero metrics entering an empty list
+   * - ``rst_short``
+     - ``rst_n`` low for less than a ``cfg_clk`` period at twelve phases of both clocks, with ``START`` held in flight, performed exactly once (no ``START_BUSY``)
+
+A run of the testbench may name several tests, separated by commas (``+test=saturate,rank_ties``), because sign-off allows twelve runs.
 
 Unit testbenches check the quantizer and the rotator against model vectors. Project scripts run a scan shift through each chain, a four-state reset simulation in which no control output is unknown after reset, and the floorplan checks (outline, utilization, pin sides, macro orientation, routing layers, chain count, SLVT share). No result is recorded in this plan. Results go to the run table.
