@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF_OUT ?= build/signoff
 
 .PHONY: all bench bench16 unit cases model-check ci signoff-function signoff-early floorplan-check scan-shift reset-xcheck \
-  slvt-check signoff signoff-full layout-check
+  slvt-check signoff signoff-full layout-check eco-wires
 
 all: bench
 
@@ -47,6 +47,11 @@ slvt-check: final
 
 layout-check: final
 	$(PYTHON) tests/check_floorplan.py build/ssbs/final/ssbs.odb
+
+# Signal nets that the ECO route left as they were, rerouted, or added
+eco-wires: eco_route
+	openroad -python -no_splash -exit flow/wire_diff.py build/ssbs/eco/renamed.odb build/ssbs/eco_route/ssbs.odb \
+	  build/ssbs/eco/touched.txt | tee build/ssbs/eco_route/wires.txt
 
 # SIGN-OFF
 # The full run takes hours and stays out of CI. Every step runs even when an earlier one fails, and the

@@ -250,6 +250,10 @@ Each reset is asserted asynchronously and released synchronously inside the bloc
 
 ``rst_n`` resets the compute domain: run state, windows, priming, slots in flight, every register of the map, ``irq``, the pass-through valids and the handshake state of the register bridge in both clock domains. It keeps the delay-line contents, the coefficient memory and the banks. While it is asserted no sample or pass-through beat is taken and no register access is acknowledged. An access in flight when it asserts is not acknowledged, and because the master holds its request, the access is performed once after both resets have ended, against the reset state.
 
+The bridge's compute half leaves reset only after the release of ``rst_n`` has passed through the configuration half's reset synchronizer and back through a two-flop synchronizer in ``clk``. By then the configuration half has cleared its request level, so a pulse shorter than a ``cfg_clk`` period cannot let the compute half see a request from before the reset. The first access after the release is therefore acknowledged no earlier than two ``cfg_clk`` and two ``clk`` cycles after it.
+
+Each reset must be held asserted for at least 1 ns. This is above the minimum pulse width of the synchronizers' asynchronous clear at every corner, and no other relation between the reset width and the clock periods is needed.
+
 ``cfg_rst_n`` resets only the port side of the bridge. While it is asserted, ``cfg_ack`` and ``cfg_rdata`` are 0 and no new request is taken. An access already taken is completed inside the block exactly once, and its acknowledgement, with read data, is given in the first cycle after the release in which the held request is seen again. The compute domain does not see this reset.
 
 Pass-through bus

@@ -73,8 +73,8 @@ exit
 }
 
 # VIOLATIONS
-# The round runs only where the extracted routed design misses setup at SS, hold at FF, or a slew,
-# capacitance or fanout limit.
+# The round runs only where the extracted routed design misses setup at SS, the hold margin at FF, or a
+# slew, capacitance or fanout limit.
 proc electrical_violations {} {
   utl::redirectStringBegin
   report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -85,7 +85,8 @@ proc electrical_violations {} {
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 set electrical_before [electrical_violations]
-set work [expr {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0}]
+set hold_margin 8e-12
+set work [expr {$setup_before < 0 || $hold_before < $hold_margin || $electrical_before > 0}]
 
 
 if {$work} {
@@ -101,9 +102,13 @@ if {$work} {
   repair_timing -setup -setup_margin 5 -repair_tns 100
   set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L}]
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin 5 -repair_tns 100
+  # The fourth pass ended 3.6 ps below this round's hold margin once the new wires were extracted, and a
+  # block needs 4 to 6 ps of hold in hand for flat timing at the top, so the margin is 8 ps.
+  repair_timing -hold -hold_margin [expr {1e12 * $hold_margin}] -repair_tns 100
   set_dont_use $hold_cells
-  detailed_placement
+  # Only the new and resized cells that overlap or sit off their sites are legalized. Every other cell
+  # keeps its place, so that its nets keep their wires.
+  detailed_placement -incremental
   check_placement -verbose
 
   # The router keeps a net's old wires, so each net on a new, resized or moved cell loses them.
@@ -120,26 +125,17 @@ if {$work} {
       }
     }
   }
+  set file [open $stage_dir/touched.txt w]
   dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
+    puts $file $name
   }
+  close $file
   utl::info FLW 80 "[dict size $touched] nets touched by the round"
 
   # The new and rerouted nets get guides here. The detailed router runs in a session of its own
   # (flow/eco_route.tcl): started in this one, after the repair, it crashed with a segmentation fault.
   global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
-
-  # Routed on top of the old wires, the third pass's round stopped with DRT-1231 (a scan enable pin of an
-  # untouched flop beside a new buffer without an access point). Every signal wire is therefore removed,
-  # and the ECO route routes the whole block again along the kept guides.
-  set cleared 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  utl::info FLW 85 "wires of all $cleared routed signal nets removed"
 } else {
   utl::info FLW 82 "the routed design meets its limits, so the ECO changes nothing"
 }
@@ -153,5 +149,5 @@ set file [open $stage_dir/report.txt w]
 puts $file "ECO\n"
 puts $file "routed design: setup [format %.1f [expr {1e12 * $setup_before}]] ps at SS,\
   hold [format %.1f [expr {1e12 * $hold_before}]] ps at FF, $electrical_before electrical violations"
-puts $file [expr {$work ? "round run, [dict size $touched] nets touched, all $cleared signal nets rerouted" : "no round needed"}]
+puts $file [expr {$work ? "round run, [dict size $touched] nets touched and left for the ECO route" : "no round needed"}]
 close $file

@@ -15,18 +15,36 @@ load_stage eco
 set_layer_parasitics
 
 # ECO ROUTE
-# Routes the nets whose wires the ECO stage removed, along the guides that it stored, and fills the rows
-# again. When the ECO changed nothing, every net is still routed and the filled database passes on as it is.
+# Routes the nets whose wires the ECO stage removed, along the guides that it stored, over the wires of every
+# other net, and fills the rows again. When the ECO changed nothing, every net is still routed and the
+# filled database passes on as it is.
 if {[design_is_routed]} {
   utl::info FLW 90 "every net is routed, so the ECO route changes nothing"
   set violations 0
   set routed 0
 } else {
   set_routing_layers -signal M2-M7 -clock M4-M7
-  detailed_route \
-    -output_drc $stage_dir/drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
+
+  # The router can stop with DRT-1231 when it rips up a net that the round did not touch and finds a pin
+  # of that net without an access point. The net then loses its wires too and the route is run again.
+  set block [ord::get_db_block]
+  set retries 0
+  while {[catch {
+    detailed_route \
+      -output_drc $stage_dir/drc.rpt \
+      -droute_end_iter 64 \
+      -verbose 1
+  } message]} {
+    if {![regexp {Pin (\S+) does not have access point} $message -> pin] || [incr retries] > 3} {
+      error $message
+    }
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+      error $message
+    }
+    utl::warn FLW 93 "pin $pin has no access point, so net [[$iterm getNet] getName] is routed again"
+    odb::dbWire_destroy [[$iterm getNet] getWire]
+  }
   if {![design_is_routed]} {
     utl::error FLW 91 "nets are left unrouted after the ECO"
   }
@@ -48,7 +66,7 @@ write_stage
 set file [open $stage_dir/report.txt w]
 puts $file "ECO route\n"
 puts $file "runtime [expr {[clock seconds] - $stage_start}] s"
-puts $file [expr {$routed ? "$violations violations left by the router" : "nothing to route"}]
+puts $file [expr {$routed ? "$violations violations left by the router, $retries nets routed again for a pin without access point" : "nothing to route"}]
 close $file
 if {$violations} {
   utl::warn FLW 92 "the router left $violations violations, listed in $stage_dir/drc.rpt"
