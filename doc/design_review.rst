@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each fault below was shown on the plan with a concrete failing case, and the plan was changed for each without relaxing a target. A covering run is a testbench run named by its ``+test`` value, a unit testbench or a stage of the flow. The status says whether that run has passed.
+Each fault below was shown on the plan with a concrete failing case, and the plan was changed for each without relaxing a target. A covering run is a testbench test named by its ``+test`` value (one run of the bench may play several), a unit testbench or a stage of the flow. The status says whether that run has passed.
 
 .. list-table::
    :header-rows: 1
@@ -85,3 +85,21 @@ Each fault below was shown on the plan with a concrete failing case, and the pla
      - The specification states that tap 0 is the newest and that firmware stores ``conj(r[127 - i])`` at tap ``i``.
      - ``pss`` and the model's self-check
      - passes (bench and model self-check)
+   * - DR-13
+     - A sample taken in the strobe's own cycle, or one cycle before it and still in the holding register when the strobe arrives, could be read as lag 0 of the new window, or not. The two readings differ by one lag in every metric and result.
+     - medium
+     - None needed. Lags are counted from the first sample taken in a port cycle after the strobe's, and the lag tags are fixed when a sample is taken (Interface, section Windows and runs). The bench showed the design already keeps this rule.
+     - ``strobe_sample`` (strobe in a sample's cycle, one cycle after a sample, and one cycle after a sample that waits behind slot 71), with bit-exact metrics from the model
+     - passes (bench); the check fails when it expects the other reading
+   * - DR-14
+     - A write held through an ``rst_n`` pulse shorter than a ``cfg_clk`` period was performed twice. The configuration half clears its request level only at a ``cfg_clk`` edge, so the compute half, out of reset after two ``clk`` edges, could take the old level and perform the write, and the configuration half took the still-held request again after its own release.
+     - high
+     - The bridge's compute half stays in reset until the release of ``rst_n`` in ``cfg_clk`` has come back through a two-flop synchronizer in ``clk``, by which time the request level is cleared. Each reset must be asserted for at least 1 ns (Interface, section Resets).
+     - ``rst_short`` (``START`` held through pulses of 0.3 to 3.5 ns at twelve phases of both clocks, including the case's edges at -0.1, 3.97 and 8.04 ns with ``rst_n`` low from 0 to 1.8 ns)
+     - passes (bench) after the fix; before it, ``START`` was performed twice at 4 of the 12 phases
+   * - DR-15
+     - The ranker had no stated rule for equal metrics, which are common at both ends of the range. A strict compare, a greater-or-equal compare and a sort by the full tuple each keep a different eight of nine equal candidates.
+     - medium
+     - None needed in the RTL. Interface, section Ranker, already states that a candidate enters only with a metric strictly larger than the eighth entry's or while the list has fewer than eight entries, that among equal metrics the one offered first ranks higher, and that offers come in SSB, lag, hypothesis order. The model follows the same rule.
+     - ``rank_ties``, ``rank_saturated`` and ``rank_zero`` (nine equal metrics for eight places, a tie at 65,535 between sums that saturate in different sweeps, and zero metrics entering an empty list)
+     - passes (bench); the checks fail when the expected order is swapped
