@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF_OUT ?= build/signoff
 
 .PHONY: all bench bench16 unit cases model-check ci signoff-function signoff-early floorplan-check scan-shift reset-xcheck \
-  slvt-check signoff signoff-full layout-check eco-wires
+  slvt-check signoff signoff-full layout-check eco-wires drc-draws
 
 all: bench
 
@@ -58,6 +58,18 @@ eco-wires: eco_route
 # target fails at the end if any did.
 signoff-full: gds
 	signoff run signoff/ssbs.toml --out $(SIGNOFF_OUT)/full
+
+# The deck checks a fifth of the die's windows per run. Four more draws run side by side, each in its own
+# folder, and the windows that all five covered are counted.
+DRC_SEEDS := 1 2 3 4
+drc-draws: gds
+	@mkdir -p $(SIGNOFF_OUT)
+	@for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/ssbs.toml --only drc --seed $$seed -j 3 --out $(SIGNOFF_OUT)/drc-seed$$seed \
+	    > $(SIGNOFF_OUT)/drc-seed$$seed.log 2>&1 & \
+	done; wait
+	$(PYTHON) flow/drc_windows.py build/ssbs/final/ssbs.gds $(SIGNOFF_OUT)/full \
+	  $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_OUT)/drc-seed$(seed))
 
 signoff:
 	@failed=""; \

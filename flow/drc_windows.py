@@ -1,0 +1,76 @@
+import json
+import math
+import statistics
+import sys
+from pathlib import Path
+
+import klayout.db as kdb
+
+WINDOW_UM = 10.0
+
+
+def drc_check(report):
+    checks = report["checks"]
+    if isinstance(checks, dict):
+        return checks.get("drc")
+    return next((check for check in checks if check.get("name") == "drc"), None)
+
+
+# A window holds the cells and wires around one tile of the die, and every layer's extent is centred on it
+# but for long wires and the die boundary, so the median of the layers' centres names the tile.
+def window_tile(path, tile_width, tile_height):
+    layout = kdb.Layout()
+    layout.read(str(path))
+    top = layout.top_cell()
+    centres = []
+    for layer in layout.layer_indexes():
+        box = top.dbbox_per_layer(layer)
+        if not box.empty():
+            centres.append(box.center())
+    if len(centres) < 3:
+        sys.exit(f"drc_windows: {path} holds too few layers to place it")
+    x = statistics.median(centre.x for centre in centres)
+    y = statistics.median(centre.y for centre in centres)
+    return (math.floor(x / tile_width), math.floor(y / tile_height))
+
+
+if len(sys.argv) < 3:
+    sys.exit("usage: python3 flow/drc_windows.py DIE.gds SIGNOFF_OUT [SIGNOFF_OUT ...]")
+
+die = kdb.Layout()
+die.read(sys.argv[1])
+die_box = die.top_cell().dbbox()
+columns = math.ceil(die_box.width() / WINDOW_UM)
+rows = math.ceil(die_box.height() / WINDOW_UM)
+tile_width = die_box.width() / columns
+tile_height = die_box.height() / rows
+
+covered = set()
+failed = False
+print(f"die {die_box.width():.2f} x {die_box.height():.2f} um, {columns} x {rows} = {columns * rows} windows")
+for folder in map(Path, sys.argv[2:]):
+    report = json.loads((folder / "report.json").read_text())
+    check = drc_check(report)
+    if check is None:
+        sys.exit(f"drc_windows: {folder} has no drc check")
+    windows = sorted((folder / "drc").glob("window*.gds"))
+    if not windows:
+        sys.exit(f"drc_windows: {folder} has no windows")
+    drawn = {window_tile(path, tile_width, tile_height) for path in windows}
+    if len(drawn) != len(windows):
+        sys.exit(f"drc_windows: {folder} has {len(windows)} windows on {len(drawn)} tiles")
+    new = drawn - covered
+    covered |= drawn
+    figures = check.get("figures", {})
+    violations = figures.get("drc_violations", {}).get("value")
+    stock = figures.get("drc_stock_markers", {}).get("value")
+    if check["status"] != "pass" or violations != 0:
+        failed = True
+    print(f"{folder.name}: {check['status']}, {len(drawn)} windows ({len(new)} not drawn before), "
+          f"{violations} violations, {stock} stock markers")
+    for item in check.get("items", []):
+        if item["status"] != "pass":
+            print(f"  {item['status']} {item['name']}: {item['text']}")
+
+print(f"windows covered together: {len(covered)} of {columns * rows}")
+sys.exit(1 if failed else 0)
