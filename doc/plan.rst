@@ -311,7 +311,7 @@ Three reset synchronizers serve the block. Each asserts asynchronously and relea
    * - ``u_rst_sync``
      - ``clk``
      - ``rst_n``
-     - the compute domain, with the bridge's compute half
+     - the compute domain
    * - ``u_rst_cfg_sync``
      - ``cfg_clk``
      - ``rst_n``
@@ -321,7 +321,9 @@ Three reset synchronizers serve the block. Each asserts asynchronously and relea
      - ``cfg_rst_n``
      - the port side of the bridge
 
-The configuration reset therefore leaves the handshake alone, and an access already taken completes once. What each reset does at the ports is given in Interface, section Resets.
+The configuration reset therefore leaves the handshake alone, and an access already taken completes once.
+
+The bridge's compute half is held in reset by ``u_rst_sync`` and, after that, until the release of ``u_rst_cfg_sync`` has passed an ``ssbs_sync`` synchronizer into ``clk`` (``cfg_core_seen``). The configuration half clears its request level at a ``cfg_clk`` edge while ``u_rst_cfg_sync`` still holds it, so the compute half can never sample a request level from before the reset. Without this, an ``rst_n`` pulse shorter than a ``cfg_clk`` period let the compute half perform a held write, and the configuration half took the same request again after its own release. What each reset does at the ports is given in Interface, section Resets.
 
 Valid, tag and control registers run on the free clock with their reset, so a reset does not wait on a closed gate. ``ICGx1`` gates behind ``ssbs_clock_gate``, with test enable on ``scan_en``, serve data registers only:
 
