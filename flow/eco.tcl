@@ -109,6 +109,27 @@ if {$work} {
   # Only the new and resized cells that overlap or sit off their sites are legalized. Every other cell
   # keeps its place, so that its nets keep their wires.
   detailed_placement -incremental
+
+  # The incremental legalizer can move a new buffer into a row of the other orientation without flipping
+  # it, which puts its VDD pin on the VSS rail (hold15883 in a trial on the fourth pass's database).
+  # Every such cell is flipped to its row.
+  set row_orients {}
+  foreach row [$block getRows] {
+    dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+  }
+  set flips {R0 MX MX R0 MY R180 R180 MY}
+  set flipped 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} continue
+    set row_orient [dict get $row_orients [lindex [$inst getLocation] 1]]
+    set orient [$inst getOrient]
+    if {($row_orient eq "R0") == ($orient in {R0 MY})} continue
+    set location [$inst getLocation]
+    $inst setOrient [dict get $flips $orient]
+    $inst setLocation {*}$location
+    incr flipped
+  }
+  utl::info FLW 86 "$flipped cells flipped to the orientation of their rows"
   check_placement -verbose
 
   # The router keeps a net's old wires, so each net on a new, resized or moved cell loses them.
