@@ -226,3 +226,23 @@ One row per flow run that decided something. Slack is setup at SS (0.63 V, 100 C
      - 0
      - 11,662 (sign-off's cell area)
      - full_pass4.rst
+   * - eco-trial-1
+     - full-5's database, 3034c8d scripts before the legalizer change
+     - ECO route over the kept wires, whole-design legalizer
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 0 router markers
+     - not measured
+     - eco_incremental.rst
+   * - eco-trial-3
+     - full-5's database, 3034c8d
+     - ECO route over the kept wires, incremental legalizer, 8 ps hold margin; supply check failed
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 0 router markers
+     - not measured
+     - eco_incremental.rst
