@@ -37,7 +37,7 @@ Details of each run are in [runs/](runs/runs.rst).
 
 ## State of the flow
 
-`make gds` runs every stage from synthesis to the GDS; `make views` writes the hand-off views (abstract LEF, SDC, SS and FF timing models each from a session of its own, netlist and SPEF) and reads them back. `make signoff` runs both, the full `signoff` run and the project's own checks.
+`make gds` runs every stage from synthesis to the GDS. The ECO stage repairs the routed design with parasitics extracted from its wires, legalizes only the new and resized cells, and removes only the wires of the nets that they touch. The ECO route then routes those nets over the wires of every other net (runs/eco_incremental.rst). `make views` writes the hand-off views (abstract LEF, SDC, SS and FF timing models each from a session of its own, netlist and SPEF) and reads them back. `make signoff` runs both, the full `signoff` run and the project's own checks.
 
 No item is open, so the project keeps no `signoff/pending` file. The SRAMs have no layout in the kit, so the GDS holds them as empty cells, and sign-off checks the own wires against their LEF pins. The deck runs on 109 of the die's 544 windows of 10 um, and no run over the others has been made.
 
@@ -61,7 +61,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's self-checks, the quantizer and rotator unit benches, `signoff run signoff/ssbs.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check. `make signoff` builds the block to GDS, writes the hand-off views, and runs the full `signoff` run and the project's own checks on the final database (scan shift, layout check, SLVT share, four-state reset). From an empty build folder it took 5 h 17 min at eight threads on the 15-core machine of the fourth pass (2 h 45 min on the faster machine of the third), and runs outside CI. Other targets: `make bench` (all twelve bench runs), `make bench16` (the same runs at 16 lanes on `tests/cases/l16`), `make unit`, `make cases`, `make synth`, `make place`, `make detail_place`, `make scan_stitch`, and the project's own checks `make scan-shift`, `make reset-xcheck`, and `make floorplan-check`.
+It runs the model's self-checks, the quantizer and rotator unit benches, `signoff run signoff/ssbs.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check. `make signoff` builds the block to GDS, writes the hand-off views, and runs the full `signoff` run and the project's own checks on the final database (scan shift, layout check, SLVT share, four-state reset). From an empty build folder it took 5 h 17 min at eight threads on the 15-core machine of the fourth pass (2 h 45 min on the faster machine of the third), and runs outside CI. Other targets: `make bench` (all twelve bench runs), `make bench16` (the same runs at 16 lanes on `tests/cases/l16`), `make unit`, `make cases`, `make synth`, `make place`, `make detail_place`, `make scan_stitch`, the project's own checks `make scan-shift`, `make reset-xcheck`, and `make floorplan-check`, `make eco-wires` (signal nets that the ECO route kept, rerouted or added, against the ECO stage's starting database) and `make drc-draws` (four more seeds of the DRC deck side by side, and the windows that they and the main run covered together).
 
 ## Tools
 
