@@ -37,7 +37,7 @@ Details of each run are in [runs/](runs/runs.rst).
 
 ## State of the flow
 
-`make gds` runs every stage from synthesis to the GDS. The ECO stage repairs the routed design with parasitics extracted from its wires, legalizes only the new and resized cells, and removes only the wires of the nets that they touch. The ECO route then routes those nets over the wires of every other net (runs/eco_incremental.rst). `make views` writes the hand-off views (abstract LEF, SDC, SS and FF timing models each from a session of its own, netlist and SPEF) and reads them back. `make signoff` runs both, the full `signoff` run and the project's own checks.
+`make gds` runs every stage from synthesis to the GDS. The ECO stage repairs the routed design with parasitics extracted from its wires (the nets that the round adds are estimated from wire load models, as the tool reports), legalizes only the new and resized cells, and removes only the wires of the nets that they touch. The ECO route then routes those nets over the wires of every other net (runs/eco_incremental.rst). `make views` writes the hand-off views (abstract LEF, SDC, SS and FF timing models each from a session of its own, netlist and SPEF) and reads them back. `make signoff` runs both, the full `signoff` run and the project's own checks.
 
 No item is open, so the project keeps no `signoff/pending` file. The SRAMs have no layout in the kit, so the GDS holds them as empty cells, and sign-off checks the own wires against their LEF pins. The deck runs on 109 of the die's 544 windows of 10 um, and no run over the others has been made.
 
