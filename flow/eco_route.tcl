@@ -29,13 +29,19 @@ if {[design_is_routed]} {
   # of that net without an access point. The net then loses its wires too and the route is run again.
   set block [ord::get_db_block]
   set retries 0
-  while {[catch {
-    detailed_route \
-      -output_drc $stage_dir/drc.rpt \
-      -droute_end_iter 64 \
-      -verbose 1
-  } message]} {
-    if {![regexp {Pin (\S+) does not have access point} $message -> pin] || [incr retries] > 3} {
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -output_drc $stage_dir/drc.rpt \
+        -droute_end_iter 64 \
+        -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+
+    # The error's own text is only in the router's output, so the pin is read from there.
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin] || [incr retries] > 3} {
       error $message
     }
     set iterm [$block findITerm $pin]
