@@ -246,3 +246,13 @@ One row per flow run that decided something. Slack is setup at SS (0.63 V, 100 C
      - 0 router markers
      - not measured
      - eco_incremental.rst
+   * - pass-5
+     - 3034c8d, advanced to 364d847 during the tree stage
+     - ECO route, stopped with a Tcl error in iteration 1
+     - +12.8 (extracted, before the ECO round)
+     - 0
+     - -18.9 (extracted, before the ECO round)
+     - 0
+     - 0 after detailed route, 990 after ECO iteration 0
+     - not measured
+     - full_pass5.rst
