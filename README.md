@@ -6,7 +6,7 @@ Mohaka-SSBS is the FR2 SSB beam-sweep synchronizer of an mmWave handset modem, b
 
 The fourth full pass (runs/full_pass4.rst) built the block to GDS in one uninterrupted `make signoff` from a clean checkout of commit 3089142, and every step passed. Its sign-off run (full-5) ended SIGNOFF OPEN, with only the M4.S.2 markers between the bank SRAM abstract's own rail and pins open. The GDS script now writes the SRAMs as empty cells, as the platform's own streaming does, so that sign-off reads them as black boxes. On that pass's database, streamed again with the new script, `signoff run signoff/ssbs.toml --record` (full-6) ends **SIGNOFF PASS**: 27 checks pass, and lock, frozen, antenna, rebuilt, levels, faults and record have nothing to judge there. The GDS script change has not yet run inside a whole `make signoff` from a clean checkout.
 
-The RTL has changed since then (the bridge reset, review item DR-14), and the design at the head of main is not signed off. The fifth pass (runs/full_pass5.rst) built it through detailed route with 0 overflow and 0 router markers, and its ECO round added 1,608 hold buffers for an 8 ps hold margin, but the ECO route stopped with a Tcl error in its second iteration. Every check that needs the final database stands in `signoff/pending` until a pass completes. The figures below are still those of the fourth pass, on the earlier RTL.
+The RTL has changed since then (the bridge reset, review item DR-14), and the design at the head of main is not signed off. The fifth pass (runs/full_pass5.rst) built it through detailed route with 0 overflow and 0 router markers, and its ECO round added 1,608 hold buffers for an 8 ps hold margin, but the ECO route stopped with DRT-1231 (a scan input pin of an untouched flop without an access point) at the start of its third iteration. Every check that needs the final database stands in `signoff/pending` until a pass completes. The figures below are still those of the fourth pass, on the earlier RTL.
 
 RTL freeze is declared at commit 7c42895, the last commit that changed `rtl/`. From then on an RTL change needs a reason from a report, a review or a failing test. One change has been made since: the register bridge's compute half now stays in reset until the compute reset's release in `cfg_clk` has been seen in `clk`, because the `rst_short` bench test showed a held write performed twice after a short `rst_n` pulse (review item DR-14). The outline is fixed at a 314.28 x 157.14 um core (582 rows, 2:1) inside a 318.60 x 161.46 um die (51,441.2 um2), which holds the routed cells, taps and macros of the third and fourth passes at 52.7%.
 
