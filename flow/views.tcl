@@ -6,7 +6,8 @@ regexp {^(ss|ff)_(late|early|pair)$} $view -> corner arrival
 # READ-BACK CHECK
 # A fresh session with only the kit's technology LEF, the abstract and the four timing models. The signal
 # pins of the abstract and the pins of each model must be the same set, and both supplies must be M9 pins.
-# The abstract must have the final database's die size, and each signal pin its side and layer there.
+# The abstract must have the final database's die size, each signal pin its side and layer there, and an
+# obstruction over the whole die on M1 to M9 and the vias between them, with V9 and Pad left open.
 if {$view eq "check"} {
   set design_top $::env(DESIGN_TOP)
   set stage_dir $::env(STAGE_DIR)
@@ -76,9 +77,39 @@ if {$view eq "check"} {
     puts "$model.lib: [llength $lib_pins] pins, the signal pins of $design_top.lef"
   }
 
+  # ABSTRACT OBSTRUCTION
   set lef_dbu [[ord::get_db] getDbuPerMicron]
   set width [$master getWidth]
   set height [$master getHeight]
+  set shapes {}
+  set whole {}
+  foreach box [$master getObstructions] {
+    set name [[$box getTechLayer] getName]
+    dict lappend shapes $name [format "(%g %g %g %g)" [expr {[$box xMin] / double($lef_dbu)}] \
+      [expr {[$box yMin] / double($lef_dbu)}] [expr {[$box xMax] / double($lef_dbu)}] \
+      [expr {[$box yMax] / double($lef_dbu)}]]
+    if {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= $width && [$box yMax] >= $height} {
+      dict set whole $name 1
+    }
+  }
+  set closed {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9}
+  set open {V9 Pad}
+  set faults {}
+  foreach name $closed {
+    if {![dict exists $whole $name]} {
+      set found [expr {[dict exists $shapes $name] ? [join [dict get $shapes $name]] : "nowhere"}]
+      lappend faults "$name: not obstructed over the die, obstructed $found"
+    }
+  }
+  foreach name $open {
+    if {[dict exists $shapes $name]} {
+      lappend faults "$name: obstructed [join [dict get $shapes $name]], must be open"
+    }
+  }
+  if {[llength $faults]} {
+    utl::error FLW 19 "$design_top.lef is not obstructed as a parent needs it:\n[join $faults \n]"
+  }
+  puts "$design_top.lef: obstructed over the whole die on [join $closed], open on [join $open]"
 
   # ABSTRACT AGAINST THE DATABASE
   # The final database goes into a second database of the session, so the abstract's master is not
@@ -288,8 +319,7 @@ set ::clock_tree_built 1
 load_stage final
 
 # ABSTRACT AND CONSTRAINTS
-# Every layer that the block uses is obstructed whole, so the parent meets it only at its pins. The
-# constraints are written as this session resolved them, which fixes the register that each port
+# The constraints are written as this session resolved them, which fixes the register that each port
 # budget refers to by name and leaves out the scripts that func.sdc sources.
 if {$view eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $stage_dir/$design_top.lef
@@ -298,6 +328,24 @@ if {$view eq "abstract"} {
   set file [open $stage_dir/$design_top.lef]
   set text [read $file]
   close $file
+
+  # The writer obstructs the extent of the block's shapes on each metal and implant layer that holds any,
+  # which leaves a 0.90 um strip along the south edge open, and no via layer. Its obstruction is replaced by
+  # one over the whole die on M1 to M9 and every via layer between them. V9 and Pad stay open, so that the
+  # parent's grid can land on the M9 supply pins.
+  set die [[ord::get_db_block] getDieArea]
+  set rectangle [format "0 0 %s %s" [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
+  set obstruction "\n  OBS\n"
+  foreach layer {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9} {
+    append obstruction "    LAYER $layer ;\n     RECT  $rectangle ;\n"
+  }
+  append obstruction "  END\n"
+  set start [string first "\n  OBS\n" $text]
+  set end [string first "\n  END\n" $text $start]
+  if {$start < 0 || $end < 0} {
+    utl::error FLW 22 "$design_top.lef has no obstruction to replace"
+  }
+  set text [string replace $text $start [expr {$end + 6}] $obstruction]
 
   # The abstract and the models are committed as built, so each one names the target that made it.
   set file [open $stage_dir/$design_top.lef w]
