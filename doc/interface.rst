@@ -298,7 +298,7 @@ Supplies and routing over the block
      - 140
      - 2.20% (15.4 mV)
 
-Both worst points lie at the west edge, about 50.5 um above the south edge. The parent's own drop up to the landings adds to these figures, and the two levels share the 3% of the specification. The abstract obstructs M1 to M9 over the die, so the parent routes over the block on Pad only and reaches the supply pins through V9. The obstructions start 0.90 um above the die's south edge, so the abstract leaves a strip of that height open on every layer along the south edge.
+Both worst points lie at the west edge, about 50.5 um above the south edge. The parent's own drop up to the landings adds to these figures, and the two levels share the 3% of the specification. The abstract obstructs M1 to M9 and the via layers V1 to V8 over the whole die and leaves V9 and Pad open, so the parent routes over the block on Pad only and lands its grid on the supply pins through V9.
 
 Clocks
 ~~~~~~
@@ -500,8 +500,19 @@ Scan
 Views
 ~~~~~
 
-The hand-off views (abstract LEF, constraints, a timing model for each of the SS and FF corners, netlist and SPEF) are written by ``make views`` from the final database. Each timing model is written in a session with only its own corner loaded, and the clock ports carry no driving cell in the models, so that the parent times its own clock driver once. The committed abstract and models are in ``views/``, and ``make views-check`` holds each model to the block's own timing at its corner within 0.1 ps.
+The hand-off views (abstract LEF, constraints, a late and an early timing model for each of the SS and FF corners, netlist and SPEF) are written by ``make views`` from the final database. Each timing model is written in a session with only its own corner loaded, and the clock ports carry no driving cell in the models, so that the parent times its own clock driver once.
 
-A model has one clock-to-output arc for each output edge, taken from the late arrival, and the parent's hold check uses it too. The block's early arrival at its outputs is 8.2 to 16.9 ps earlier at FF (``cfg_ack`` to ``pt_out_data[255]``, sixth pass), so the parent must keep that much hold margin at the inputs that our outputs drive, or time hold at our outputs against the final netlist and SPEF.
+The parent reads the two models of a corner as a pair, for example at SS:
+
+.. code-block:: tcl
+
+   read_liberty -max ssbs_ss_late.lib
+   read_liberty -min ssbs_ss_early.lib
+
+Both models hold the cell ``ssbs``, and each library is named after its file (``ssbs_ss_late``, ``ssbs_ss_early``, ``ssbs_ff_late``, ``ssbs_ff_early``). The clock-to-output arcs of the late model carry the block's latest arrival at each output, and those of the early model its earliest, so the parent's setup checks at the inputs that our outputs drive use the first and its hold checks the second. The setup and hold arcs at our inputs, the clock tree arcs and the output transition tables are the same in both models. Every arc is taken without the block's derates and port loads, and the parent applies its own derates to it.
+
+OpenSTA writes clock-to-output arcs from the late arrival only. ``make views`` therefore writes the early model as a late one and moves each of its clock-to-output tables by the block's earliest arrival less the table's value at the port's own load, which keeps the load slope of the block's output driver. ``make views-check`` holds every clock-to-output arc of the late model to the block's latest arrival and every one of the early model to its earliest, at every output and at SS and FF, together with the setup and hold arcs at a sample of the inputs, each within 0.1 ps. The read-back of ``make views`` also times a parent that holds only the block through each pair, and its latest and earliest arrival at every output must be the late and early arc at the parent's load.
+
+The abstract and models are committed in ``views/``. Until ``make views`` runs on the final database of release 1.1, ``views/`` still holds the abstract and the late-only ``ssbs_ss.lib`` and ``ssbs_ff.lib`` of release 1.0, whose abstract leaves a 0.90 um strip along the south edge open.
 
 The GDS holds the ten SRAMs as empty cells named ``fakeram7_64x256`` and ``fakeram_256x128``, because the kit has no layout for them. Integration merges each memory's own layout into those cells.
