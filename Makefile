@@ -4,7 +4,7 @@ SIGNOFF_OUT ?= build/signoff
 
 .PHONY: all bench bench16 unit cases model-check ci signoff-function signoff-early floorplan-check scan-shift reset-xcheck \
   slvt-check signoff signoff-full layout-check eco-wires drc-draws region-density unit-cells pin-table \
-  boundary-report
+  boundary-report hold-trace
 
 all: bench
 
@@ -77,6 +77,32 @@ boundary-report: $(FLOW_BUILD)/final/$(DESIGN_TOP).odb
 	    -log $(FLOW_BUILD)/boundary/$$corner.log flow/boundary_report.tcl > /dev/null || exit 1; \
 	  cat $(FLOW_BUILD)/boundary/$$corner.txt; \
 	done
+
+# Hold buffers of the tree round traced to the pins they serve, timed at FF without them. The ECO round
+# follows when its database is there. TRACE_BEFORE and TRACE_AFTER name another pair of databases, and
+# TRACE_SPEF times the pair on that SPEF, on the database before the round. TRACE_MARGIN is the round's
+# hold margin (5 ps after the tree, 8 ps in the ECO round).
+TRACE_LABEL ?= cts
+TRACE_BEFORE ?= $(FLOW_BUILD)/scan_stitch/$(DESIGN_TOP).odb
+TRACE_AFTER ?= $(FLOW_BUILD)/cts/$(DESIGN_TOP).odb
+TRACE_SPEF ?=
+TRACE_MARGIN ?= 5
+TRACE_DIR := $(FLOW_BUILD)/hold_trace
+
+hold_trace = rm -f $(TRACE_DIR)/$(1).tsv $(TRACE_DIR)/$(1).txt; \
+  TRACE_BEFORE=$(2) TRACE_AFTER=$(3) TRACE_SPEF=$(4) TRACE_TABLE=$(TRACE_DIR)/$(1).tsv STAGE_DIR=$(TRACE_DIR) \
+  openroad -exit -no_splash -threads 4 flow/hold_trace.tcl > $(TRACE_DIR)/$(1).log 2>&1 || \
+  { grep -h -A3 -E '^\[ERROR|^Error' $(TRACE_DIR)/$(1).log; rm -f $(TRACE_DIR)/$(1).tsv; echo "hold-trace: $(1) failed"; exit 1; }; \
+  $(PYTHON) flow/hold_trace.py $(TRACE_DIR)/$(1).tsv $(1) $(5) $(TRACE_DIR)/$(1).txt
+
+hold-trace:
+	@mkdir -p $(TRACE_DIR)
+	@$(call hold_trace,$(TRACE_LABEL),$(TRACE_BEFORE),$(TRACE_AFTER),$(TRACE_SPEF),$(TRACE_MARGIN))
+ifeq ($(origin TRACE_BEFORE)$(origin TRACE_AFTER),filefile)
+	@if [ -f $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb ]; then \
+	  $(call hold_trace,eco,$(FLOW_BUILD)/eco/renamed.odb,$(FLOW_BUILD)/eco/$(DESIGN_TOP).odb,$(FLOW_BUILD)/eco/routed.spef,8); \
+	else echo "hold-trace: no ECO database, so the ECO round is not traced"; fi
+endif
 
 # SIGN-OFF
 # The full run takes hours and stays out of CI. Every step runs even when an earlier one fails, and the
