@@ -188,4 +188,47 @@ Not checked
 - Each session loads one corner, so the SDC picks the port budgets' reference register at that corner alone (``seg_i[12]`` at FF). With both corners loaded as the stage loads them, a fresh read of the tree-stage database picks ``u_correlator.g_lane[23].u_lane.coef_i[0]``, and port paths read about 2 ps worse (-12.22 ps worst hold at FF against -10.26 ps), while register paths agree. Both are worse than the stage's own -4.0 ps. The stage reads the SDC right after the leaf trees are built and before the pads and SRAM lead are added, so its port budgets refer to a register chosen then. This was not followed further.
 - Only the tree stage and the ECO round were timed. The global-route buffers were traced and not timed, and the ECO route and final databases were not read.
 - The pad-sharing estimate comes from a model and has not been checked with a built tree.
-- The trace and classification scripts ran outside the repository and are not committed, so these figures cannot be remade from it.
+- The trace and classification scripts of this record ran outside the repository. The tree-stage figures were remade later with the committed target (below).
+
+Remade with make hold-trace
+---------------------------
+
+The trace is now ``make hold-trace`` (``flow/hold_trace.tcl`` with ``flow/hold_trace.py``). By default it traces the tree round from the scan-stitch and tree databases, and the ECO round from the ECO's renamed database, its SPEF and its result when the ECO database exists. ``TRACE_BEFORE``, ``TRACE_AFTER``, ``TRACE_SPEF`` and ``TRACE_LABEL`` point it at another pair. It prints the tables of this record and writes them to ``build/ssbs/hold_trace/``. It stops with an error on a missing database, a database without a clock tree, a pair in which the later database has no new hold buffers, and a report line that it does not parse.
+
+We remade the tree-stage tables on a fresh build of the stages up to the tree from the release 1.0 commit (7e83910). Its RTL, constraints and stage scripts up to the tree are those of the sixth pass. The tree stage again added 4,810 hold buffers, and every figure of the trace agrees with the sixth pass's. The session took 5 min 13 s on 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (FF, without the buffers)
+     - sixth pass (fc69498)
+     - rebuild (7e83910)
+   * - buffers (HB2xp67, BUFx2)
+     - 4,762, 48
+     - 4,762, 48
+   * - chains, of them a single buffer
+     - 3,530, 3,026
+     - 3,530, 3,026
+   * - served pins, of them below the 5 ps margin
+     - 3,992, 3,682
+     - 3,992, 3,682
+   * - quadrant pairs (pins, buffers, slack, check skew, nominal skew)
+     - 2,235, 2,016, -0.2, 21.3, 1.4
+     - 2,235, 2,016, -0.2, 21.3, 1.4
+   * - ``clk_center`` pairs
+     - 411, 414, -14.9, 42.5, 11.5
+     - 411, 414, -14.9, 42.5, 11.5
+   * - tap pairs
+     - 368, 342, +3.1, 14.7, 2.1
+     - 368, 342, +3.1, 14.7, 2.1
+   * - ``cfg_clk`` paths (pins, buffers, slack by port or capture kind)
+     - 473, 1,198, -39.0 to -124.2
+     - 473, 1,198, -39.0 to -124.2
+   * - ``clk`` input ports (pins, buffers), ``pt_in_data`` (slack, check skew)
+     - 505, 840, -64.4, 58.3
+     - 505, 840, -64.4, 58.3
+   * - buffers by capture kind, in the order of the table above
+     - 1,735, 1,027, 820, 409, 380, 313, 92, 20, 10, 3
+     - 1,735, 1,027, 820, 409, 380, 313, 92, 20, 10, 3
+
+The ECO round was not traced, because no ECO database of this build exists. Its part of the target ran only on a trial pair made from the rebuilt tree database (one more hold round at 9 ps on placement estimates, timed on a SPEF written from the same estimates), which shows that it runs but gives no figure for this record. The SS figures and the global-route round are not part of the target.
