@@ -52,6 +52,15 @@ proc clock_domain {net} {
   return $clock_domains($leaf)
 }
 
+# The clock gate that a clock net traces to through buffers, or nothing.
+proc clock_gate {net} {
+  set driver [net_driver [buffer_source $net]]
+  if {$driver ne "NULL" && [string match ICG* [[$driver getMaster] getName]]} {
+    return [$driver getName]
+  }
+  return ""
+}
+
 # SCAN FLOPS
 set flops {}
 foreach inst [$block getInsts] {
@@ -97,6 +106,156 @@ if {[llength $open_enables]} {
   utl::error FLW 53 "[llength $open_enables] scan flops or clock gates do not take scan_en: [lrange $open_enables 0 4]"
 }
 
+# CLOCK GROUPS
+# The tree stage clones every clock gate whose registers spread over more than 80 um, one clone for each
+# group of at most 32, and puts the ungated clk registers of each of its 8 x 4 tiles behind buffers of at most
+# 32 (flow/cts.tcl). The same groups are formed here from the clock pins, so that the chains can follow them.
+# Ungated flops of another clock are grouped by tile.
+set core [$block getCoreArea]
+set tile_columns 8
+set tile_rows 4
+set tile_width [expr {double([$core dx]) / $tile_columns}]
+set tile_height [expr {double([$core dy]) / $tile_rows}]
+
+proc tile_at {x y} {
+  global core tile_columns tile_rows tile_width tile_height
+  set column [expr {min($tile_columns - 1, int(($x - [$core xMin]) / $tile_width))}]
+  set row [expr {min($tile_rows - 1, int(($y - [$core yMin]) / $tile_height))}]
+  return ${column}_$row
+}
+
+proc clock_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] [$iterm getInst]]
+}
+
+proc centroid {points} {
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach point $points {
+    set x_sum [expr {$x_sum + [lindex $point 0]}]
+    set y_sum [expr {$y_sum + [lindex $point 1]}]
+  }
+  return [list [expr {$x_sum / [llength $points]}] [expr {$y_sum / [llength $points]}]]
+}
+
+# Splits points at the median of the longer side until each group holds at most size of them, as the tree stage does.
+proc bisect {points size} {
+  if {[llength $points] <= $size} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]]
+}
+
+# Fills branch and branch_tile for every flop. The clock pins are read afresh, since legalization moves them.
+proc clock_groups {flops} {
+  global block dbu branch branch_tile
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads [clock_point $iterm]
+      }
+    }
+    if {![llength $loads] || 1 in [lmap point $loads {[[lindex $point 2] getMaster] isBlock}]} continue
+    set xs [lmap point $loads {lindex $point 0}]
+    set ys [lmap point $loads {lindex $point 1}]
+    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    set groups [expr {$span > 80 * $dbu ? [bisect $loads 32] : [list $loads]}]
+    set index 0
+    foreach group $groups {
+      set tile [tile_at {*}[centroid $group]]
+      foreach point $group {
+        set sink_branch([[lindex $point 2] getName]) [list [$inst getName]/$index $tile]
+      }
+      incr index
+    }
+  }
+
+  set free_points {}
+  foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    if {[regexp {^(SDF|DFF|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+      set point [clock_point $iterm]
+      dict lappend free_points [tile_at {*}[lrange $point 0 1]] $point
+    }
+  }
+  dict for {tile points} $free_points {
+    set index 0
+    foreach group [bisect $points 32] {
+      foreach point $group {
+        set sink_branch([[lindex $point 2] getName]) [list clk_free_$tile/$index $tile]
+      }
+      incr index
+    }
+  }
+
+  # A flop behind a buffer of a gated clock takes the branch of that buffer.
+  foreach flop $flops {
+    set name [$flop getName]
+    set source $name
+    set net [[$flop findITerm CLK] getNet]
+    while {![info exists sink_branch($source)]} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+      set source [$driver getName]
+      set net [[$driver findITerm A] getNet]
+    }
+    if {[info exists sink_branch($source)]} {
+      lassign $sink_branch($source) branch($name) branch_tile($name)
+    } else {
+      set branch($name) ""
+      set branch_tile($name) [tile_at {*}[lrange [clock_point [$flop findITerm CLK]] 0 1]]
+    }
+  }
+}
+
+clock_groups $flops
+foreach flop $flops {
+  set name [$flop getName]
+  set gate($name) [clock_gate [[$flop findITerm CLK] getNet]]
+  set group_of($name) [expr {$branch($name) ne "" ? $branch($name) : "$domain($name)/$branch_tile($name)"}]
+  lappend group_members($group_of($name)) $name
+}
+foreach key [array names group_members] {
+  set group_x($key) [expr {[tcl::mathop::+ {*}[lmap name $group_members($key) {set x($name)}]] \
+    / double([llength $group_members($key)])}]
+}
+
+# Where the clocks of two neighbouring flops part: gate (one clock gate), tile (one tile of the tree), other,
+# or clock (a change of clock through a lockup latch).
+proc link_class {a b} {
+  global domain gate branch_tile
+  set a [$a getName]
+  set b [$b getName]
+  if {$domain($a) ne $domain($b)} {
+    return clock
+  }
+  if {$gate($a) ne "" && $gate($a) eq $gate($b)} {
+    return gate
+  }
+  if {$branch_tile($a) eq $branch_tile($b)} {
+    return tile
+  }
+  return other
+}
+
+proc same_branch {a b} {
+  global branch
+  set a [$a getName]
+  set b [$b getName]
+  return [expr {$branch($a) ne "" && $branch($a) eq $branch($b)}]
+}
+
 # CHAIN PORTS
 # Chains are numbered by their ports, and the stripes of the die go to them from west to east.
 set chain_count 0
@@ -135,6 +294,17 @@ proc by_x {insts} {
   global x y
   set points [lmap inst $insts {list $x([$inst getName]) $y([$inst getName]) $inst}]
   return [lmap point [lsort -integer -index 0 [lsort -integer -index 1 $points]] {lindex $point 2}]
+}
+
+# Stripes are cut from the main domain's flops sorted by the mean x of their clock groups, so that a group is
+# split only where a stripe ends inside it.
+proc by_group {insts} {
+  global x group_of group_x
+  set points [lmap inst $insts {
+    set name [$inst getName]
+    list $group_x($group_of($name)) $group_of($name) $x($name) $inst
+  }]
+  return [lmap point [lsort -real -index 0 [lsort -index 1 [lsort -integer -index 2 $points]]] {lindex $point 3}]
 }
 
 set everything_by_x [by_x $flops]
@@ -188,39 +358,188 @@ proc distance {a b} {
   return [expr {abs($x($a) - $x($b)) + abs($y($a) - $y($b))}]
 }
 
-# Each chain runs south through the west half of its stripe and back north through the east half, so that
-# both ends lie near the north pins.
-set main_by_x [by_x $members($main_domain)]
-set chains [lrepeat $chain_count {}]
-set start 0
-for {set stripe 0} {$stripe < $chain_count} {incr stripe} {
-  set count [expr {[lindex $lengths $stripe] - [lindex $host_room $stripe]}]
-  set stripe_flops [lrange $main_by_x $start [expr {$start + $count - 1}]]
-  incr start $count
-  set half [expr {$count / 2}]
-  set order [concat \
-    [serpentine [lrange $stripe_flops 0 [expr {$half - 1}]] 1] \
-    [serpentine [lrange $stripe_flops $half end] 0]]
-
-  # A hosted domain goes in where the detour is shortest, and never first or last.
-  foreach domain_name [lindex $hosted $stripe] {
-    set group [serpentine $members($domain_name) 1]
-    set best {}
-    foreach candidate [list $group [lreverse $group]] {
-      for {set cut 1} {$cut < [llength $order]} {incr cut} {
-        set before [lindex $order [expr {$cut - 1}]]
-        set after [lindex $order $cut]
-        set detour [expr {[distance $before [lindex $candidate 0]] + [distance [lindex $candidate end] $after] \
-          - [distance $before $after]}]
-        if {$best eq "" || $detour < [lindex $best 0]} {
-          set best [list $detour $cut $candidate]
+# Reverses any run of up to 64 pieces, each a list of flops, whose reversal shortens the path that starts at
+# one point, goes through the pieces in turn and ends at another (2-opt).
+proc untangle {pieces from to} {
+  global x y
+  set head_x {}
+  set head_y {}
+  set tail_x {}
+  set tail_y {}
+  foreach piece $pieces {
+    set first [[lindex $piece 0] getName]
+    set last [[lindex $piece end] getName]
+    lappend head_x $x($first)
+    lappend head_y $y($first)
+    lappend tail_x $x($last)
+    lappend tail_y $y($last)
+  }
+  set count [llength $pieces]
+  set changed 1
+  while {$changed} {
+    set changed 0
+    for {set i 0} {$i < $count} {incr i} {
+      if {$i == 0} {
+        lassign $from ax ay
+      } else {
+        set ax [lindex $tail_x $i-1]
+        set ay [lindex $tail_y $i-1]
+      }
+      for {set j $i} {$j < min($count, $i + 64)} {incr j} {
+        set bx [lindex $head_x $i]
+        set by [lindex $head_y $i]
+        set cx [lindex $tail_x $j]
+        set cy [lindex $tail_y $j]
+        if {$j + 1 == $count} {
+          lassign $to dx dy
+        } else {
+          set dx [lindex $head_x $j+1]
+          set dy [lindex $head_y $j+1]
+        }
+        if {abs($ax - $cx) + abs($ay - $cy) + abs($bx - $dx) + abs($by - $dy)
+            < abs($ax - $bx) + abs($ay - $by) + abs($cx - $dx) + abs($cy - $dy)} {
+          set pieces [lreplace $pieces $i $j {*}[lmap piece [lreverse [lrange $pieces $i $j]] {lreverse $piece}]]
+          set reversed_x [lreverse [lrange $tail_x $i $j]]
+          set reversed_y [lreverse [lrange $tail_y $i $j]]
+          set tail_x [lreplace $tail_x $i $j {*}[lreverse [lrange $head_x $i $j]]]
+          set tail_y [lreplace $tail_y $i $j {*}[lreverse [lrange $head_y $i $j]]]
+          set head_x [lreplace $head_x $i $j {*}$reversed_x]
+          set head_y [lreplace $head_y $i $j {*}$reversed_y]
+          set changed 1
         }
       }
     }
-    lassign $best detour cut group
-    set order [concat [lrange $order 0 [expr {$cut - 1}]] $group [lrange $order $cut end]]
   }
-  lset chains [lindex $chain_of_stripe $stripe] $order
+  return $pieces
+}
+
+proc point_of {inst} {
+  global x y
+  return [list $x([$inst getName]) $y([$inst getName])]
+}
+
+proc gap {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc port_point {name} {
+  global block
+  set box [[$block findBTerm $name] getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
+# CHAIN ORDER
+# The flops of one clock group follow each other, and the groups of one gate, and then those of one tile, stay
+# together. Groups are taken south through the western half of the flops and back north through the eastern
+# half, so that both ends of a chain lie near the north pins. Each group is entered at the end nearest the
+# flop before it.
+proc chain_order {insts from to} {
+  global group_of gate branch_tile
+  set groups [dict create]
+  foreach inst $insts {
+    dict lappend groups $group_of([$inst getName]) $inst
+  }
+  set centres [dict create]
+  dict for {key members} $groups {
+    dict set centres $key [centroid [lmap inst $members {point_of $inst}]]
+  }
+
+  # Halves
+  set count 0
+  foreach entry [lsort -real -index 1 [lmap key [dict keys $groups] {list $key [lindex [dict get $centres $key] 0]}]] {
+    set key [lindex $entry 0]
+    set side($key) [expr {$count < [llength $insts] / 2 ? 0 : 1}]
+    incr count [llength [dict get $groups $key]]
+  }
+
+  # Tiles and gates within a half
+  foreach key [dict keys $groups] {
+    set first [[lindex [dict get $groups $key] 0] getName]
+    set tile_key($key) "$side($key) $branch_tile($first)"
+    set gate_key($key) "$tile_key($key) $gate($first)"
+    set weight [llength [dict get $groups $key]]
+    foreach level [list $tile_key($key) $gate_key($key)] {
+      if {![info exists level_weight($level)]} {
+        set level_weight($level) 0
+        set level_sum($level) 0.0
+      }
+      incr level_weight($level) $weight
+      set level_sum($level) [expr {$level_sum($level) + $weight * [lindex [dict get $centres $key] 1]}]
+    }
+  }
+
+  # Halves, then tiles, gates and groups by their mean y
+  set rows {}
+  foreach key [dict keys $groups] {
+    set sign [expr {$side($key) ? 1.0 : -1.0}]
+    lappend rows [list $side($key) \
+      [expr {$sign * $level_sum($tile_key($key)) / $level_weight($tile_key($key))}] $tile_key($key) \
+      [expr {$sign * $level_sum($gate_key($key)) / $level_weight($gate_key($key))}] $gate_key($key) \
+      [expr {$sign * [lindex [dict get $centres $key] 1]}] $key]
+  }
+  foreach {index type} {6 ascii 5 real 4 ascii 3 real 2 ascii 1 real 0 integer} {
+    set rows [lsort -$type -index $index $rows]
+  }
+  set keys [lmap row $rows {lindex $row 6}]
+
+  # Entry and direction of each group
+  set paths {}
+  set point $from
+  for {set index 0} {$index < [llength $keys]} {incr index} {
+    if {$index + 1 < [llength $keys]} {
+      set next [dict get $centres [lindex $keys [expr {$index + 1}]]]
+    } else {
+      set next $to
+    }
+    set best {}
+    foreach downward {1 0} {
+      set path [serpentine [dict get $groups [lindex $keys $index]] $downward]
+      foreach candidate [list $path [lreverse $path]] {
+        set cost [expr {[gap $point [point_of [lindex $candidate 0]]] + [gap [point_of [lindex $candidate end]] $next]}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $candidate]
+        }
+      }
+    }
+    set path [concat {*}[untangle [lmap inst [lindex $best 1] {list $inst}] $point $next]]
+    lappend paths $path
+    set point [point_of [lindex $path end]]
+  }
+  return [concat {*}[untangle $paths $from $to]]
+}
+
+set main_by_group [by_group $members($main_domain)]
+set chains [lrepeat $chain_count {}]
+set start 0
+for {set stripe 0} {$stripe < $chain_count} {incr stripe} {
+  set chain [lindex $chain_of_stripe $stripe]
+  set head [port_point "scan_in\[$chain\]"]
+  set tail [port_point "scan_out\[$chain\]"]
+  set count [expr {[lindex $lengths $stripe] - [lindex $host_room $stripe]}]
+  set stripe_flops [lrange $main_by_group $start [expr {$start + $count - 1}]]
+  incr start $count
+  set order [chain_order $stripe_flops $head $tail]
+
+  # A hosted domain goes in where the detour is shortest, and never first or last. A cut inside a clock group
+  # or between two flops of one gate is taken only when there is no other.
+  foreach domain_name [lindex $hosted $stripe] {
+    set domain_order [chain_order $members($domain_name) $head $tail]
+    set choices {}
+    foreach candidate [list $domain_order [lreverse $domain_order]] {
+      for {set cut 1} {$cut < [llength $order]} {incr cut} {
+        set before [lindex $order [expr {$cut - 1}]]
+        set after [lindex $order $cut]
+        set splits [expr {$group_of([$before getName]) eq $group_of([$after getName]) \
+          || [link_class $before $after] eq "gate"}]
+        set detour [expr {[distance $before [lindex $candidate 0]] + [distance [lindex $candidate end] $after] \
+          - [distance $before $after]}]
+        lappend choices [list $splits $detour $cut $candidate]
+      }
+    }
+    lassign [lindex [lsort -integer -index 0 [lsort -integer -index 1 $choices]] 0] splits detour cut domain_order
+    set order [concat [lrange $order 0 [expr {$cut - 1}]] $domain_order [lrange $order $cut end]]
+  }
+  lset chains $chain $order
 }
 
 # SYNCHRONIZERS
@@ -315,7 +634,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # a cycle, to cover the skew between the two trees.
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
 set latches {}
-set report {}
+set chain_figures {}
 set wire_total 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set head_port [$block findBTerm "scan_in\[$chain\]"]
@@ -388,8 +707,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   incr wire_total $wire
 
   set domain_text [join [lmap {clock count} $domain_counts {list $clock $count}] ", "]
-  lappend report [format "%5d  %6d  %7d  %8.0f  %7.1f  %s" $chain [llength [lindex $chains $chain]] $chain_latches \
-    [expr {double($wire) / $dbu}] [expr {double($hop_max) / $dbu}] $domain_text]
+  lappend chain_figures [list $chain_latches [expr {double($wire) / $dbu}] [expr {double($hop_max) / $dbu}] $domain_text]
 }
 
 # LEGALIZATION
@@ -398,17 +716,51 @@ optimize_mirroring
 check_placement -verbose
 check_supplies
 
+# LINKS BY CLOCK BRANCH
+# The branches are formed again on the legalized clock pins, with the lockup latches among them, as the tree
+# stage will find them.
+clock_groups $flops
+foreach class {gate tile other clock} {
+  set links($class) 0
+  set branch_links($class) 0
+}
+set report {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set chain_links [dict create gate 0 tile 0 other 0 clock 0]
+  set order [lindex $chains $chain]
+  foreach previous [lrange $order 0 end-1] flop [lrange $order 1 end] {
+    set class [link_class $previous $flop]
+    dict incr chain_links $class
+    incr links($class)
+    incr branch_links($class) [same_branch $previous $flop]
+  }
+  lassign [lindex $chain_figures $chain] chain_latches wire hop_max domain_text
+  lappend report [format "%5d  %6d  %7d  %7.0f  %7.1f  %4d  %4d  %5d  %s" $chain [llength $order] $chain_latches \
+    $wire $hop_max {*}[lmap class {gate tile other} {dict get $chain_links $class}] $domain_text]
+}
+
 # REPORT
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 set summary "$total scan flops on $chain_count chains of [tcl::mathfunc::min {*}$lengths] to\
   [tcl::mathfunc::max {*}$lengths] (spread $spread), [llength $latches] lockup latches,\
-  [format %.0f [expr {double($wire_total) / $dbu}]] um of stitching by distance"
+  [format %.0f [expr {double($wire_total) / $dbu}]] um of stitching by distance,\
+  $links(gate) of [expr {$total - $chain_count}] links within one clock gate"
 utl::info FLW 59 $summary
 
 set file [open $stage_dir/scan_chains.txt w]
 puts $file "$summary\n"
-puts $file "chain  length  latches  wire_um  hop_max  domains"
+puts $file "chain  length  latches  wire_um  hop_max  gate  tile  other  domains"
 puts $file [join $report \n]
+puts $file "\nlinks between neighbouring flops by where their clocks part"
+puts $file "class  links  same_branch  meaning"
+foreach {class meaning} {
+  gate  "one clock gate, same_branch on one clone of it"
+  tile  "branches in one tile of the tree's 8 x 4 grid, same_branch behind one free-register buffer"
+  other "neither"
+  clock "a change of clock through a lockup latch"
+} {
+  puts $file [format "%-5s  %5d  %11d  %s" $class $links($class) $branch_links($class) $meaning]
+}
 puts $file "\nlockup latches (DLLx1_ASAP7_75t_L, open while the launching clock is low)"
 puts $file [join $latches \n]
 puts $file "\nsynchronizer first stages and the flops that follow them on their chains"
