@@ -795,6 +795,7 @@ Scan
 Each flop outside the reset synchronizers becomes an ``SDFH`` scan flop through a project script, because the flow's scan replacement fails on ASAP7. ``SDFH`` has only ``QN``, like the ``DFFHQN`` that synthesis maps to, so the swap is one for one. With each ``SI`` taken from the previous ``QN`` the data inverts at each flop, and the shift simulation expects a bit to come out inverted after an odd number of flops.
 
 * 16 chains of balanced length, 678 or 679 flops each in full-5, stitched by location after global placement, with heads and tails at the north pins.
+* Within a chain the flops of one clock branch follow each other, branches of one gate come together, and after them those of one tile. The stitch forms the branches as the tree stage will (gate clones and free-register groups of at most 32). A link whose two flops part high in the tree sees about 20 ps of check skew at FF and needs a hold buffer.
 * A chain changes clock domain only through a lockup latch (``DLLx1`` on the launching clock). The ``cfg_clk`` flops are gathered on one chain, so it crosses once each way.
 * No chain ends on the first stage of a synchronizer, because that flop's captured value is unpredictable and would reach ``scan_out`` with no synchronization.
 * The six flops of the reset synchronizers stay off the chains, because they have an asynchronous reset. ``scan_mode`` bypasses them.

@@ -296,3 +296,13 @@ One row per flow run that decided something. Slack is setup at SS (0.63 V, 100 C
      - 0 router markers; drc 0 on 109 of 544 windows
      - 11,669 (sign-off's cell area)
      - release_1_0.rst
+   * - stitch-branch
+     - e748c66, on the detailed-placement database of a fresh build of e172bfb
+     - scan stitch, chains ordered by clock branch; scan shift passes
+     - -40.2
+     - -429.5
+     - not run
+     - not run
+     - not run
+     - 25,051 with macros
+     - scan_order.rst
