@@ -611,7 +611,7 @@ The banks set the layout. Each stands upright, 16.72 um wide and 84.0 um tall, w
    * - correlator
      - 0 to 103.36
      - full height
-     - lanes, adder tree, sequencer, coefficient SRAM, first pass-through stage
+     - lanes, adder tree, sequencer, coefficient SRAM, both pass-through stages
      - 47.3%
    * - SRAM field
      - 103.36 to 304.24
@@ -626,10 +626,10 @@ The banks set the layout. Each stands upright, 16.72 um wide and 84.0 um tall, w
    * - east strip
      - 304.24 to 314.28
      - full height
-     - second pass-through stage, output drivers
+     - pass-through output buffers
      - 0.9%
 
-A shared channel keeps 7.88 um of rows between the 1.08 um halos of its two banks, and the ninth bank's channel opens onto the east strip. The correlator region is the dense one. Densities are the standard-cell area (without taps) over each region's rows outside the macros and their halos, measured by cell centre on the global-route database of the sixth pass (commit fc69498), after the clock tree and its hold repair. In that database the second pass-through stage sits at the west beside the first, so the east strip holds only 35 cells.
+A shared channel keeps 7.88 um of rows between the 1.08 um halos of its two banks, and the ninth bank's channel opens onto the east strip. The correlator region is the dense one. Densities are the standard-cell area (without taps) over each region's rows outside the macros and their halos, measured by cell centre on the global-route database of the sixth pass (commit fc69498), after the clock tree and its hold repair. Both pass-through stages sit at the west (section Pass-through), so the east strip holds only 35 cells.
 
 In the correlator region the lanes are tiles, each holding its delay-line taps, select, coefficient register and product. They stand in two columns of 16 in a folded order so that each shift goes to a neighboring tile. Lanes 0 to 7 run north from mid-height in the west column, lanes 8 to 23 run south through the whole east column, and lanes 24 to 31 run north from the south edge in the west column, which puts lane 31 directly below lane 0. The segment wraps from lane 31 to lane 0 are then short, and only the 32-bit sample enters from the west pins, at lane 0. The adder tree and the sequencer sit east of the lanes, above the coefficient SRAM, next to the phase aligner at the west end of the north strip.
 
@@ -677,7 +677,7 @@ Pins
 Pass-through
 ~~~~~~~~~~~~
 
-The pass-through keeps exactly two register stages inside the outline. The first stage sits at the west edge and the second in the east strip, so the 257 wires between them cross the whole block straight along M6, over the field. Its pins sit one row apart, each near the middle of a row, so the supply via stacks that land on the rails stay off the bus tracks. Over the banks the M8 straps drop to the M5 straps through stacks that block M6 under each M8 strap, so the bus rows skip those bands. At the M8 pitch given in section Power grid and IR drop, about 74 um of the 84 um field height stays free, and the bus needs 257 x 0.27 = 69.4 um.
+The pass-through keeps exactly two register stages inside the outline. Both stages sit in the western half near the input pins, and the 257 wires from the second stage to the output pins cross the whole block straight along M6, over the field. The placer put the second stage there in release 1.0, and we keep it there because the long output route protects the parent's hold. In release 1.0 the outputs' clock-to-output at FF is 330 to 479 ps, mostly the 310 um route, which leaves +77.1 ps of hold at the outputs against the reference register. A second stage beside the east pins would bring that to about 280 to 300 ps against the reference register's late arrival of about 262 ps plus 8 ps of uncertainty, or about -5 to +25 ps of hold, and the outputs would need hold buffers. Setup at the outputs would gain nothing (+84.1 ps), and the first stage, no longer held at the west edge by its partner, would lose setup at ``pt_in`` (+68.7 ps). Its pins sit one row apart, each near the middle of a row, so the supply via stacks that land on the rails stay off the bus tracks. Over the banks the M8 straps drop to the M5 straps through stacks that block M6 under each M8 strap, so the bus rows skip those bands. At the M8 pitch given in section Power grid and IR drop, about 74 um of the 84 um field height stays free, and the bus needs 257 x 0.27 = 69.4 um.
 
 A 290 um M6 wire is about 3.4 kOhm and 51 fF with the platform's layer RC, or about 88 ps of wire delay. One repeater in a bank channel halves the run and keeps the slew low, and the stage-to-stage path then needs well under the 700 ps of a stage. Repeaters sit only in the bank channels and the strips. Both stages are port registers, so the clock tree must bring them, about 290 um apart, within the port-skew target of the mean.
 
@@ -715,6 +715,46 @@ The clock enters at the north edge above the correlator, where most registers ar
 Sign-off holds each port register within the larger of 5% of the period and 30 ps of its clock's mean arrival. That is 45.2 ps for ``clk``, 203 ps for ``cfg_clk`` and 500 ps in ``shift``, so the targets keep some margin.
 
 The SRAM inputs need 50 ps of hold, or 55 ps with the 10% derate (estimate, typical-only view). At FF, with 8 ps of hold uncertainty, data must arrive 63 ps after the SRAM's clock edge, while a register's clock-to-output there is only about 32 ps (30 ps derated). An SRAM branch 70 ps early turns that 33 ps shortfall into about 37 ps of margin for OCV and local skew, and saves about five hold buffers on each of the 1,506 SRAM inputs. Register-to-SRAM paths lose the same 70 ps of setup, so only short logic sits between the last register and an SRAM input. SRAM-to-register paths gain it.
+
+Hold-buffer budget
+~~~~~~~~~~~~~~~~~~
+
+Release 1.0 added 7,067 hold buffers over its three rounds, 8% of its placed cells (runs/hold_buffers.rst). Most of them go to register pairs in neighbouring clock branches whose paths part high in the tree, so the 5% OCV on the unshared part stays in the hold check. Release 1.1 changes the tree and the scan order for those pairs and leaves the other groups alone. The budget below was written before the new tree was built, from release 1.0's trace.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - group
+     - release 1.0
+     - kept as is
+     - release 1.1 budget
+   * - ``cfg_clk`` paths (120 ps hold uncertainty), tree stage and ECO round
+     - 1,233
+     - yes
+     - 1,233
+   * - ``clk`` input ports, tree stage and ECO round
+     - 872
+     - yes
+     - 872
+   * - global-route round (traced, not timed)
+     - 649
+     - yes
+     - 649
+   * - ``clk`` register pairs parting at ``clk_center`` (lane groups across the quadrant line)
+     - 448
+     - no
+     - 746 for all register pairs
+   * - other ``clk`` register pairs (quadrant buffer, tap, one gate)
+     - 3,865
+     - no
+     -
+   * - total
+     - 7,067
+     -
+     - 3,500
+
+The register pairs therefore get 746 buffers in all three rounds together, against 4,313 in release 1.0. The lane gates hang on one lane trunk through four group buffers, so lanes in one group part below the group buffer and the folded order's group boundaries part just above the group buffers. The model of runs/hold_buffers.rst puts the check skew of neighbouring lanes near 8 ps at FF, against 21.3 ps, which leaves most lane shifts and scan links above the 5 ps margin without a buffer. Scan chains are stitched so that consecutive flops share a clock gate where placement allows, which takes the scan links off the lane-to-lane pairs.
 
 Power grid and IR drop
 ----------------------

@@ -140,8 +140,12 @@ proc compare_on {axis a b} {
 # pass-through's first stage sat near the root, and its enable, which comes from pt_in_valid with a 450 ps
 # input budget, missed setup there by 130 ps.
 set clone_count 0
+set lane_of {}
 set gates [lmap inst [$block getInsts] {expr {[is_gate $inst] && ![sram_gate $inst] ? $inst : [continue]}}]
 foreach inst $gates {
+  if {[regexp {^u_correlator\.g_lane\\?\[(\d+)\\?\]\.u_lane\.} [$inst getName] -> lane]} {
+    dict set lane_of [$inst getName] $lane
+  }
   set loads [loads_of [[$inst findITerm GCLK] getNet]]
   set xs [lmap iterm $loads {pin_x $iterm}]
   set ys [lmap iterm $loads {pin_y $iterm}]
@@ -157,6 +161,9 @@ foreach inst $gates {
     set output [odb::dbNet_create $block $name]
     $output setSigType CLOCK
     [$clone findITerm GCLK] connect $output
+    if {[dict exists $lane_of [$inst getName]]} {
+      dict set lane_of $name [dict get $lane_of [$inst getName]]
+    }
     foreach load $sinks {
       $load disconnect
       $load connect $output
@@ -193,6 +200,8 @@ proc tile_of {iterm} {
 
 # CLOCK SINKS
 set clock_net [[$block findBTerm clk] getNet]
+set lanes_per_group 8
+set lane_sinks {}
 set free_sinks {}
 set gate_sinks {}
 set sram_gates {}
@@ -202,6 +211,8 @@ foreach iterm [$clock_net getITerms] {
   if {[is_gate $inst]} {
     if {[sram_gate $inst]} {
       lappend sram_gates $inst
+    } elseif {[dict exists $lane_of [$inst getName]]} {
+      dict lappend lane_sinks [expr {[dict get $lane_of [$inst getName]] / $lanes_per_group}] $iterm
     } else {
       dict lappend gate_sinks [tile_of $iterm] $iterm
     }
@@ -276,9 +287,28 @@ foreach gate $sram_gates {
 set sram_buffer [add_buffer BUFx16f_ASAP7_75t_L clk_sram {*}[centroid $sram_loads] $clock_net $sram_loads]
 lappend quadrant_loads [$sram_buffer findITerm A]
 
+# LANE TRUNK
+# The four gates of every correlator lane hang on a buffer for their group of eight lanes in the folded
+# order, and the group buffers on one lane trunk. Neighbouring lanes shift into each other, so their clock
+# paths must part as low as possible. With a lane gate on a quadrant buffer and a pad stack of its own,
+# 5% OCV on the unshared 240 ps gave about 21 ps of check skew at FF. Lanes 15 and 16, and 31 and 0, sit
+# on either side of the quadrant line, and with this trunk they part just above their group buffers
+# instead of at clk_center. The trunk hangs on clk_center beside the quadrant buffers. Any delay that
+# every lane needs is put on the trunk once, later.
+set group_loads {}
+dict for {group loads} $lane_sinks {
+  set buffer [add_buffer BUFx16f_ASAP7_75t_L clk_lane_group_$group {*}[centroid $loads] $clock_net $loads]
+  lappend group_loads [$buffer findITerm A]
+}
+if {[dict size $lane_sinks] != 32 / $lanes_per_group} {
+  utl::error FLW 67 "lane gates fall into [dict size $lane_sinks] groups, not [expr {32 / $lanes_per_group}]"
+}
+set lane_trunk [add_buffer BUFx24_ASAP7_75t_L clk_lanes {*}[centroid $group_loads] $clock_net $group_loads]
+
 set center_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
 set center_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
-set center [add_buffer BUFx24_ASAP7_75t_L clk_center $center_x $center_y $clock_net $quadrant_loads]
+set center [add_buffer BUFx24_ASAP7_75t_L clk_center $center_x $center_y $clock_net \
+  [concat $quadrant_loads [list [$lane_trunk findITerm A]]]]
 
 set pin_x [expr {[[[$block findBTerm clk] getBBox] xCenter] / double($dbu)}]
 set pin_y [expr {[$core yMax] / double($dbu) - 1.0}]
@@ -292,7 +322,7 @@ add_buffer BUFx16f_ASAP7_75t_L clk_root $pin_x $pin_y $clock_net [list [$spine f
 # pin, and cleared none of them in eight passes. The rule is set before any measurement, since the
 # estimate of the long legs to the quadrants depends on it.
 create_ndr -name clock_trunk -spacing *2
-foreach name {clk clk_root clk_spine clk_center} {
+foreach name {clk clk_root clk_spine clk_center clk_lanes} {
   assign_ndr -ndr clock_trunk -net $name
 }
 
@@ -380,6 +410,7 @@ set sorted [lsort -real [dict values $times]]
 set median [lindex $sorted [expr {[llength $sorted] / 2}]]
 set raised 0
 dict for {inst time} $times {
+  if {[dict exists $lane_of [$inst getName]]} continue
   set excess [expr {$time - $median}]
   set input [clock_input $inst]
   while {[[driver_of [$input getNet]] getName] ni {clk_center clk_spine clk_root}} {
@@ -397,13 +428,27 @@ estimate_parasitics -placement
 # BALANCE
 # Every branch is padded with small buffers ahead of it until its registers come within half a pad
 # (BUFx2, about 17 ps at SS) of the target. The target stays fixed, so a pad that overshoots does not
-# raise it. Legalization moves the tree a little, so the branches are padded again after it.
+# raise it.
 set pad_delay 17.0
 set pad_count 0
 proc add_pad {iterm} {
   global pad_count
   add_buffer BUFx2_ASAP7_75t_L clk_pad_$pad_count {*}[centroid [list $iterm]] [$iterm getNet] [list $iterm]
   incr pad_count
+}
+
+# Takes out the pad just ahead of a pin, if there is one.
+proc remove_pad {iterm} {
+  set pad [driver_of [$iterm getNet]]
+  if {![string match clk_pad_* [$pad getName]]} {
+    return 0
+  }
+  set output [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [[$pad findITerm A] getNet]
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+  return 1
 }
 
 proc balance {target} {
@@ -421,8 +466,76 @@ proc balance {target} {
   }
 }
 
-set target [tcl::mathfunc::max {*}[dict values [branch_arrivals ss]]]
+set times [branch_arrivals ss]
+set target [tcl::mathfunc::max {*}[dict values $times]]
+set latest [lindex [lsort -real -stride 2 -index 1 $times] end-1]
+utl::info FLW 68 "[format %.1f $target] ps target at SS, set by [$latest getName]"
+
+# LANE DELAY
+# The lane trunk takes the delay that every lane gate needs, one stage at a time, until the earliest
+# lane is within half a pad of the target. A stage that makes any lane late by more than that is taken
+# out again.
+proc lane_need {target} {
+  global lane_of
+  set need {}
+  dict for {inst time} [branch_arrivals ss] {
+    if {[dict exists $lane_of [$inst getName]]} {
+      lappend need [expr {$target - $time}]
+    }
+  }
+  return [tcl::mathfunc::min {*}$need]
+}
+
+set lane_input [$lane_trunk findITerm A]
+set lane_stages {}
+while {[set need [lane_need $target]] >= $pad_delay / 2} {
+  set stage [add_buffer BUFx4_ASAP7_75t_L clk_lanes_delay_[llength $lane_stages] {*}[centroid [list $lane_input]] \
+    [$lane_input getNet] [list $lane_input]]
+  estimate_parasitics -placement
+  if {[lane_need $target] < -$pad_delay / 2} {
+    set output [$lane_input getNet]
+    $lane_input disconnect
+    $lane_input connect [[$stage findITerm A] getNet]
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    break
+  }
+  lappend lane_stages $stage
+  set lane_input [$stage findITerm A]
+}
+utl::info FLW 64 "[llength $lane_stages] delay stages on the lane trunk, latest lane [format %.1f [lane_need $target]] ps before the target"
+
 balance $target
+
+# A branch later than the target by over half a pad loses a pad of its own, and one earlier by half a
+# pad takes one. Legalization moves the tree a little, so the branches are settled again after it.
+proc settle {target} {
+  global pad_delay
+  for {set round 0} {$round < 12} {incr round} {
+    set pads {}
+    set removals {}
+    dict for {inst time} [branch_arrivals ss] {
+      set input [clock_input $inst]
+      set late [expr {$time - $target}]
+      if {$late > $pad_delay / 2 && [string match clk_pad_* [[driver_of [$input getNet]] getName]]} {
+        lappend removals $input
+      } elseif {-$late >= $pad_delay / 2} {
+        lappend pads $input
+      }
+    }
+    foreach input $pads {
+      add_pad $input
+    }
+    foreach input $removals {
+      remove_pad $input
+    }
+    utl::info FLW 66 "[format %.1f $target] ps target, [llength $pads] pads added, [llength $removals] removed"
+    if {[llength $pads] + [llength $removals] == 0} break
+    estimate_parasitics -placement
+  }
+}
+
 
 # SRAM LEAD
 # An SRAM clock pin must lead the registers that drive its inputs by about 70 ps at FF, to cover its 55 ps
@@ -456,19 +569,6 @@ proc sram_lead {gate corner} {
   return [expr {$launch - [arrival [sram_of $gate] $corner]}]
 }
 
-# Takes out the pad just ahead of a pin, if there is one.
-proc remove_pad {iterm} {
-  set pad [driver_of [$iterm getNet]]
-  if {![string match clk_pad_* [$pad getName]]} {
-    return 0
-  }
-  set output [$iterm getNet]
-  $iterm disconnect
-  $iterm connect [[$pad findITerm A] getNet]
-  odb::dbInst_destroy $pad
-  odb::dbNet_destroy $output
-  return 1
-}
 
 proc lead_srams {} {
   global sram_gates sram_lead sram_pad_delay
@@ -501,7 +601,7 @@ lead_srams
 # TRIM
 detailed_placement
 estimate_parasitics -placement
-balance $target
+settle $target
 detailed_placement
 estimate_parasitics -placement
 lead_srams
@@ -512,6 +612,29 @@ foreach gate $sram_gates {
 # LEGALIZATION
 detailed_placement
 estimate_parasitics -placement
+
+# LANE SHIFTS
+# Hold at FF from each lane to the next in the folded order, before any hold buffer, with the two boundary
+# pairs of the lane groups that sit across the quadrant line in full.
+set file [open $stage_dir/lane_shifts.txt w]
+puts $file "from  to  hold_slack_ff_ps"
+for {set lane 0} {$lane < 32} {incr lane} {
+  set next [expr {($lane + 1) % 32}]
+  set from [get_cells "u_correlator.g_lane?$lane?.u_lane.*"]
+  set to [get_cells "u_correlator.g_lane?$next?.u_lane.*"]
+  set paths [find_timing_paths -path_delay min -corner ff -from $from -to $to]
+  if {![llength $paths]} {
+    utl::error FLW 69 "no timed path from lane $lane to lane $next"
+  }
+  puts $file [format "%4d  %2d  %7.1f" $lane $next [expr {1e12 * [[lindex $paths 0] slack]}]]
+}
+close $file
+utl::redirectFileAppendBegin $stage_dir/lane_shifts.txt
+foreach {lane next} {15 16 31 0} {
+  report_checks -path_delay min -corner ff -format full -digits 2 \
+    -from [get_cells "u_correlator.g_lane?$lane?.u_lane.*"] -to [get_cells "u_correlator.g_lane?$next?.u_lane.*"]
+}
+utl::redirectFileEnd
 
 # REPAIR
 # Setup is repaired at SS, then hold at FF with 5 ps of margin for routing. The tree is held in place
@@ -576,7 +699,18 @@ set arrivals [register_arrivals]
 set ports [lmap iterm [port_register_pins] {sta_pin $iterm}]
 set file [open $stage_dir/report.txt a]
 puts $file "\nCLOCK TREE"
-puts $file "[expr {[llength [$block getInsts]] - $cells_before}] cells added, $raised branch moves up the trunk, $pad_count pads, $hold_buffers hold buffers"
+set tree_counts {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(clk_pad|clk_lanes_delay)_} [$inst getName] -> kind]} {
+    dict incr tree_counts $kind
+  }
+}
+set tree_count [lmap kind {clk_pad clk_lanes_delay} {
+  expr {[dict exists $tree_counts $kind] ? [dict get $tree_counts $kind] : 0}
+}]
+puts $file "[expr {[llength [$block getInsts]] - $cells_before}] cells added, $raised branch moves up the trunk,\
+  [lindex $tree_count 0] pads, [lindex $tree_count 1] lane trunk stages,\
+  $hold_buffers hold buffers"
 puts $file "\ncorner  mean_ps  min_ps  max_ps  skew_ps  port_registers  port_offset_ps"
 foreach corner {ss ff} {
   set times [lmap {pin corners} $arrivals {dict get $corners $corner}]
