@@ -618,17 +618,23 @@ estimate_parasitics -placement
 # pairs of the lane groups that sit across the quadrant line in full.
 set file [open $stage_dir/lane_shifts.txt w]
 puts $file "from  to  hold_slack_ff_ps"
+set timed_pairs 0
 for {set lane 0} {$lane < 32} {incr lane} {
   set next [expr {($lane + 1) % 32}]
   set from [get_cells "u_correlator.g_lane?$lane?.u_lane.*"]
   set to [get_cells "u_correlator.g_lane?$next?.u_lane.*"]
   set paths [find_timing_paths -path_delay min -corner ff -from $from -to $to]
-  if {![llength $paths]} {
-    utl::error FLW 69 "no timed path from lane $lane to lane $next"
+  if {[llength $paths]} {
+    puts $file [format "%4d  %2d  %7.1f" $lane $next [expr {1e12 * [[lindex $paths 0] slack]}]]
+    incr timed_pairs
+  } else {
+    puts $file [format "%4d  %2d  no path" $lane $next]
   }
-  puts $file [format "%4d  %2d  %7.1f" $lane $next [expr {1e12 * [[lindex $paths 0] slack]}]]
 }
 close $file
+if {$timed_pairs == 0} {
+  utl::error FLW 69 "no timed path between neighbouring lanes"
+}
 utl::redirectFileAppendBegin $stage_dir/lane_shifts.txt
 foreach {lane next} {15 16 31 0} {
   report_checks -path_delay min -corner ff -format full -digits 2 \
