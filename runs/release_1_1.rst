@@ -1,0 +1,105 @@
+Release 1.1, work in progress
+=============================
+
+Release 1.1 changes the clock tree, the scan order and the hand-off views of release 1.0 to recover the hold buffers that the tree causes. Outline, pins, macros, RTL and constraints are those of release 1.0. The stages up to detailed placement are unchanged, so a fresh build of release 1.0's commit up to the tree (the base build, e172bfb) serves as the reference, and its tree stage gives the same 4,810 hold buffers as the sixth pass.
+
+Trial trees
+-----------
+
+Each trial ran the tree stage alone, at eight threads, on the base build's scan-stitch database (release 1.0's chains), and was read with ``make hold-trace``. Figures are from the stage's own report at SS (0.63 V, 100 C) and FF (0.77 V, 0 C).
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - lane gates
+     - target (ps, SS)
+     - skew SS / FF (ps)
+     - port-register offset SS / FF (ps)
+     - hold buffers
+   * - base (release 1.0's tree)
+     - on their quadrant buffers, own pad stacks
+     - 414.0
+     - 54.6 / 45.1
+     - 17.3 / 21.7
+     - 4,810
+   * - trial 4
+     - lane trunk on ``clk_spine`` with four delay stages, shared pad ladders under every driver
+     - 443.3
+     - 88.4 / 82.5
+     - 48.6 / 60.5
+     - 5,796
+   * - trial 5
+     - as trial 4, branches may also lose a pad of their own
+     - 439.5
+     - 54.2 / 60.6
+     - 25.9 / 44.4
+     - 4,994
+
+Trial 4 left lane group 2 about 33 ps late at FF. Its lanes had taken pads while the ladders were settling, and the stage could only add pads and move a branch up a rung, so a late lane stayed late. Trial 5 lets a branch lose its own pad, which brought the skew back, but the trace of trial 5 shows where the buffers went:
+
+.. code-block:: text
+
+   group (trial 5, tree stage)                      served pins  buffers  slack (ps)  check skew (ps)  nominal skew (ps)
+   clk register pairs parting at clk_lane_group_*           841      798        +2.1            +15.2               +0.9
+   clk register pairs parting at clk_lanes                  621      554        +1.0            +22.2               +2.6
+   clk register pairs parting at clk_spine                  221      542       -38.6            +61.8              +28.5
+   clk register pairs parting at clk_quadrant_*             377      374        +0.3            +19.0               +1.1
+   clk register pairs parting at clk_center                 130      165        -9.3            +37.5              +10.3
+   clk register pairs parting at clk_shared_*               148      140        +2.7            +14.5               +3.3
+   cfg_clk paths                                            473    1,198       -80.1             +5.8                0.0
+   clk input ports                                          601    1,224       -59.2            +69.2              +28.1
+
+Lanes within a group now part below their group buffer, and their check skew fell from 21.3 to 15.2 ps, not to the 8 ps of the model. The unshared part is still about 72 ps on each side at FF: the rungs and pads under the group buffer, the gate and two levels of the leaf tree. Two costs came with the spine. Paths between the lanes and the rest of the correlator part at ``clk_spine`` (542 buffers), and the whole tree came 25 ps later, which raised the input ports' check skew (1,224 buffers against 840). The ladders under the other drivers kept the check skew of pairs parting at a tap (14.5 against 14.7 ps) and raised the skew at FF from 45.1 to 60.6 ps, since their larger cells scale from SS to FF unlike the BUFx2 pads that the balance is measured in.
+
+The tree of commit cb2ced3 therefore hangs the lane trunk on ``clk_center`` beside the quadrant buffers, drops the ladders and keeps one pad stack per branch, with branches settled both ways. The lanes then set the target (420.7 ps at SS, lane 11's shift gate), and the trunk takes no delay stage.
+
+Scan order
+----------
+
+The branch-ordered stitch (runs/scan_order.rst) leaves 539 of 10,841 links on two clock branches, against 3,711, with the same two lockup latches and a passing scan-shift simulation.
+
+Release candidate tree
+----------------------
+
+The release candidate is a ``make signoff`` in a clean clone of commit cb2ced3 with an empty build folder, under ``env -i`` with an empty HOME and the locked limits beside the clone. Its tree stage stopped at the new lane-to-lane report, which took every pair of neighbouring lanes to have a timed path. Lanes 8 and 9 have none once the scan links between them are gone. Commit ed70d71 lists such a pair as having no path, and the clone was advanced to it and the tree stage run again from the same scan-stitch database (``make route_global``, tree at eight threads). The stages up to the scan stitch ran from cb2ced3, whose stage inputs up to there equal ed70d71's.
+
+.. code-block:: text
+
+   tree stage (cts report)         base (release 1.0 tree)   candidate (ed70d71)
+   cells added                     7,508                     5,430
+   pads / lane trunk stages        885 / -                   681 / 0
+   hold buffers                    4,810                     2,943
+   skew SS / FF                    54.6 / 45.1 ps            56.6 / 43.2 ps
+   port-register offset SS / FF    17.3 / 21.7 ps            25.4 / 21.3 ps   (allowance 45.2 ps)
+   SRAM lead at FF                 65.4 to 79.3 ps           67.6 to 77.5 ps
+   worst hold at FF after repair   -4.0 ps                   -5.3 ps
+
+Hold at FF from each lane to the next before any hold buffer (``lane_shifts.txt``) is -10.2 ps at worst (lanes 5 to 6), -1.8 ps from lane 15 to 16 and +12.4 ps from lane 31 to 0. In the sixth pass the path from lane 0 to lane 1 alone had -2.2 ps, and now has +27.0 ps.
+
+The settle step after legalization did not converge. It alternated between adding about 23 pads and removing about 18 in each of its twelve rounds and stopped at the cap, so a few branches stay up to a pad from the target. This is listed as a weakness of the stage.
+
+``make hold-trace`` on the candidate's tree stage (FF, buffers taken out in the session):
+
+.. code-block:: text
+
+   group                                            served pins  buffers  slack (ps)  check skew (ps)  nominal skew (ps)
+   clk register pairs parting at clk_lane_group_*           366      364        -3.6            +32.3              +17.9
+   clk register pairs parting at clk_lanes                  348      348         0.0            +28.1               +8.6
+   clk register pairs parting at clk_center                 123      125       -18.8            +48.2              +18.1
+   clk register pairs parting at clk_tap_*                   51       48        +3.5            +20.1               +7.8
+   clk register pairs parting at clk_quadrant_*              47       47        +0.6            +20.0               +4.2
+   clk register pairs on one clock gate                       2        2        +5.8            +10.1               +5.8
+   cfg_clk paths                                            471    1,206       -80.2             +6.2                0.0
+   clk input ports                                          518      804       -47.5            +48.2               +6.6
+   total                                                  1,926    2,943
+
+The register pairs take 934 buffers at the tree stage, against 2,772 in release 1.0, and the ``cfg_clk`` and port groups stay as budgeted (2,010 against 2,038). The pairs that still need buffers are those whose two branches are badly balanced. Their nominal skew (17.9 ps median within a lane group) is the settle step's residue, not the shared path, so a settle that converges is the next change. The budget of Plan, section Hold-buffer budget, leaves 746 buffers to the register pairs over all three rounds. The tree stage alone uses 934, so the cap of 3,500 holds only if the global-route and ECO rounds add fewer than 557 together, against 2,257 in release 1.0. That has not been measured.
+
+Not run
+-------
+
+- No release 1.1 database has been routed, so the global-route and ECO rounds, placed cells after the ECO round, power on the workload run, IR drop and sign-off have not been measured on it.
+- ``make views`` and ``make views-check`` ran only on a tree-stage database (placement parasitics), not on a final database, and ``views/`` still holds release 1.0's abstract and models.
+- ``make boundary-report`` has not run on a release 1.1 final database, so the boundary figures that the parent timed against (insertion delays, port hold margins, pin table) have not been measured again.
+- No DRC draw ran on a release 1.1 GDS.
