@@ -96,10 +96,23 @@ The settle step after legalization did not converge. It alternated between addin
 
 The register pairs take 934 buffers at the tree stage, against 2,772 in release 1.0, and the ``cfg_clk`` and port groups stay as budgeted (2,010 against 2,038). The pairs that still need buffers are those whose two branches are badly balanced. Their nominal skew (17.9 ps median within a lane group) is the settle step's residue, not the shared path, so a settle that converges is the next change. The budget of Plan, section Hold-buffer budget, leaves 746 buffers to the register pairs over all three rounds. The tree stage alone uses 934, so the cap of 3,500 holds only if the global-route and ECO rounds add fewer than 557 together, against 2,257 in release 1.0. That has not been measured.
 
+Global route of the candidate (471 s at eight threads):
+
+.. code-block:: text
+
+                                   sixth pass (release 1.0)   candidate (ed70d71)
+   overflow                        0                          0
+   wire length                     663,832 um                 660,086 um
+   worst setup at SS               -3.4 ps                    +1.7 ps
+   hold buffers in the round       649                        213
+   worst hold at FF after it       not recorded               -2.1 ps (the stage's own report)
+
+The tree and global-route rounds add 3,156 hold buffers together, against 5,459 in release 1.0, which leaves 344 of the 3,500 for the ECO round (1,608 in release 1.0). The candidate was stopped after global route, before the detailed route.
+
 Not run
 -------
 
-- No release 1.1 database has been routed, so the global-route and ECO rounds, placed cells after the ECO round, power on the workload run, IR drop and sign-off have not been measured on it.
+- No release 1.1 database has been routed in detail, so the ECO round, placed cells after it, power on the workload run, IR drop and sign-off have not been measured on it.
 - ``make views`` and ``make views-check`` ran only on a tree-stage database (placement parasitics), not on a final database, and ``views/`` still holds release 1.0's abstract and models.
 - ``make boundary-report`` has not run on a release 1.1 final database, so the boundary figures that the parent timed against (insertion delays, port hold margins, pin table) have not been measured again.
 - No DRC draw ran on a release 1.1 GDS.

@@ -307,12 +307,12 @@ One row per flow run that decided something. Slack is setup at SS (0.63 V, 100 C
      - 25,051 with macros
      - scan_order.rst
    * - tree-1.1
-     - ed70d71 (clone started at cb2ced3), tree stage of the release 1.1 candidate
+     - ed70d71 (clone started at cb2ced3), tree stage and global route of the release 1.1 candidate
      - lane trunk and group buffers, branch-ordered scan chains; make hold-trace
-     - not read
-     - not read
-     - -5.3 (tree stage); 2,943 hold buffers
-     - not run
+     - +1.7 (global route)
+     - 0.0 (global route)
+     - -5.3 (tree stage), -2.1 (global route); 2,943 and 213 hold buffers
+     - 0 overflow
      - not run
      - 5,430 cells added by the tree
      - release_1_1.rst

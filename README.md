@@ -56,7 +56,7 @@ Release 1.1 keeps release 1.0's outline, pins, macros, RTL and constraints and c
 - Views: a late and an early timing model for each corner, and an abstract obstructed on M1 to M9 and V1 to V8 over the whole die with V9 and Pad open.
 - `make hold-trace` remakes the hold-buffer record's tables from a tree-stage and an ECO database.
 
-Open: no release 1.1 database has been routed yet, so its hold-buffer count over all three rounds, placed cells, power and sign-off are not measured, and `views/` still holds release 1.0's files (`signoff/pending` lists `rebuilt`). Release 1.0 stays buildable from commit 7e83910.
+Open: the candidate has run through global route (2,943 and 213 hold buffers in the tree and global-route rounds, against 4,810 and 649), but no release 1.1 database has been routed in detail, so its ECO round, placed cells, power and sign-off are not measured, and `views/` still holds release 1.0's files (`signoff/pending` lists `rebuilt`). Release 1.0 stays buildable from commit 7e83910.
 
 ## State of the flow
 
