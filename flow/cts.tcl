@@ -141,10 +141,14 @@ proc compare_on {axis a b} {
 # input budget, missed setup there by 130 ps.
 set clone_count 0
 set lane_of {}
+set shift_gates {}
 set gates [lmap inst [$block getInsts] {expr {[is_gate $inst] && ![sram_gate $inst] ? $inst : [continue]}}]
 foreach inst $gates {
   if {[regexp {^u_correlator\.g_lane\\?\[(\d+)\\?\]\.u_lane\.} [$inst getName] -> lane]} {
     dict set lane_of [$inst getName] $lane
+  }
+  if {[string match *.u_shift_gate.* [$inst getName]]} {
+    dict set shift_gates [$inst getName] 1
   }
   set loads [loads_of [[$inst findITerm GCLK] getNet]]
   set xs [lmap iterm $loads {pin_x $iterm}]
@@ -163,6 +167,9 @@ foreach inst $gates {
     [$clone findITerm GCLK] connect $output
     if {[dict exists $lane_of [$inst getName]]} {
       dict set lane_of $name [dict get $lane_of [$inst getName]]
+    }
+    if {[dict exists $shift_gates [$inst getName]]} {
+      dict set shift_gates $name 1
     }
     foreach load $sinks {
       $load disconnect
@@ -426,9 +433,9 @@ dict for {inst time} $times {
 estimate_parasitics -placement
 
 # BALANCE
-# Every branch is padded with small buffers ahead of it until its registers come within half a pad
-# (BUFx2, about 17 ps at SS) of the target. The target stays fixed, so a pad that overshoots does not
-# raise it.
+# Every branch but the lane shift gates (LANE DELAY below) is padded with small buffers ahead of it until
+# its registers come within half a pad (BUFx2, about 17 ps at SS) of the target. The target stays fixed,
+# so a pad that overshoots does not raise it.
 set pad_delay 17.0
 set pad_count 0
 proc add_pad {iterm} {
@@ -452,10 +459,11 @@ proc remove_pad {iterm} {
 }
 
 proc balance {target} {
-  global pad_delay
+  global pad_delay shift_gates
   for {set round 0} {$round < 12} {incr round} {
     set added 0
     dict for {inst time} [branch_arrivals ss] {
+      if {[dict exists $shift_gates [$inst getName]]} continue
       if {$target - $time < $pad_delay / 2} continue
       add_pad [clock_input $inst]
       incr added
@@ -472,16 +480,22 @@ set latest [lindex [lsort -real -stride 2 -index 1 $times] end-1]
 utl::info FLW 68 "[format %.1f $target] ps target at SS, set by [$latest getName]"
 
 # LANE DELAY
-# The lane trunk takes the delay that every lane gate needs, one stage at a time, until the earliest
-# lane is within half a pad of the target. A stage that makes any lane late by more than that is taken
-# out again.
+# The 32 lane shift gates (with their clones) take no pad of their own, since a lane shifts into the next
+# one and a pad on one of two neighbours parts them by a whole pad: in a tree with a pad on every shift
+# gate that came early by half a pad, lanes 5 to 6 and 29 to 30 were 30 ps apart at SS and needed 256 hold
+# buffers. The delay that all of them need is taken on the lane trunk, one stage at a time, until the
+# latest shift gate is within half a pad of the target. A stage that makes it late by more than that is
+# taken out again. The other lane gates are padded after this, each to the target.
 proc lane_need {target} {
-  global lane_of
+  global shift_gates
   set need {}
   dict for {inst time} [branch_arrivals ss] {
-    if {[dict exists $lane_of [$inst getName]]} {
+    if {[dict exists $shift_gates [$inst getName]]} {
       lappend need [expr {$target - $time}]
     }
+  }
+  if {[llength $need] < 32} {
+    utl::error FLW 135 "[llength $need] lane shift branches found, not 32 or more"
   }
   return [tcl::mathfunc::min {*}$need]
 }
@@ -509,19 +523,28 @@ utl::info FLW 64 "[llength $lane_stages] delay stages on the lane trunk, latest 
 balance $target
 
 # A branch later than the target by over half a pad loses a pad of its own, and one earlier by half a
-# pad takes one. Legalization moves the tree a little, so the branches are settled again after it.
+# pad takes one. Legalization moves the tree a little, so the branches are settled again after it, and
+# legalized after each round, so that every pad is timed where it will stay. A branch moves one way only:
+# a placed pad can take more than a pad step, and a branch that could both gain and lose one would swap
+# it every round (in a tree settled both ways, 41 branches did so until the round limit).
 proc settle {target} {
-  global pad_delay
+  global pad_delay shift_gates
+  set moved {}
   for {set round 0} {$round < 12} {incr round} {
     set pads {}
     set removals {}
     dict for {inst time} [branch_arrivals ss] {
+      if {[dict exists $shift_gates [$inst getName]]} continue
       set input [clock_input $inst]
       set late [expr {$time - $target}]
-      if {$late > $pad_delay / 2 && [string match clk_pad_* [[driver_of [$input getNet]] getName]]} {
+      set way [expr {[dict exists $moved $inst] ? [dict get $moved $inst] : ""}]
+      if {$late > $pad_delay / 2 && $way ne "up"
+          && [string match clk_pad_* [[driver_of [$input getNet]] getName]]} {
         lappend removals $input
-      } elseif {-$late >= $pad_delay / 2} {
+        dict set moved $inst down
+      } elseif {-$late >= $pad_delay / 2 && $way ne "down"} {
         lappend pads $input
+        dict set moved $inst up
       }
     }
     foreach input $pads {
@@ -532,6 +555,7 @@ proc settle {target} {
     }
     utl::info FLW 66 "[format %.1f $target] ps target, [llength $pads] pads added, [llength $removals] removed"
     if {[llength $pads] + [llength $removals] == 0} break
+    detailed_placement
     estimate_parasitics -placement
   }
 }
