@@ -109,6 +109,43 @@ Global route of the candidate (471 s at eight threads):
 
 The tree and global-route rounds add 3,156 hold buffers together, against 5,459 in release 1.0, which leaves 344 of the 3,500 for the ECO round (1,608 in release 1.0). The candidate was stopped after global route, before the detailed route.
 
+Shift gates without pads (trials 6 and 7)
+-----------------------------------------
+
+The first candidate's tree was read lane by lane (a script outside the repository that printed, for each lane gate, its pads and the arrival at its clock input and output). Of the 32 shift gates, 27 had no pad and 5 had one (lanes 0, 6, 24, 30 and 31), each for being more than half a pad early against the target. A shift gate with a pad clocked its registers about 30 ps later at SS than its neighbour without one (lane 5 at 336.4 ps and lane 6 at 366.8 ps at the gate's output). Those pairs took the buffers: by the trace's pin list, lanes 5 to 6 and 29 to 30 needed 128 buffers each and lanes 23 to 24 another 103. A pad on one of two neighbouring lanes parts them by a whole pad, whatever the target.
+
+Commit 3059982 therefore leaves the 32 shift gates (and their clones) out of the per-branch padding. The delay that all of them need goes on the lane trunk, as before, and they set the target, so it takes none. The settle step now legalizes after each round, so that a pad is timed where it stays, and a branch moves one way only, since a placed pad can take more than a pad step and a branch that may both gain and lose one swaps it every round.
+
+Both trials ran the tree stage alone at four threads on the first candidate's scan-stitch database. Trial 7 also put sixteen lanes on each group buffer, so that only lanes 15 to 16 and 31 to 0 would part at the lane trunk.
+
+.. code-block:: text
+
+   tree stage (cts report)         candidate (ed70d71)   trial 6 (3059982)   trial 7 (16 lanes a group)
+   target at SS                    420.7 ps              420.7 ps            440.6 ps
+   pads                            681                   648                 746
+   settle rounds                   12 (cap), not settled 3, settled          settled
+   hold buffers                    2,943                 2,494               4,082
+   skew SS / FF                    56.6 / 43.2 ps        54.9 / 39.8 ps      75.3 / 54.1 ps
+   port-register offset SS / FF    25.4 / 21.3 ps        12.5 / 20.2 ps      16.5 / 27.6 ps
+   worst lane shift at FF          -10.2 ps (5 to 6)     -4.1 ps (20 to 21)  -22.7 ps (15 to 16)
+
+Trial 7's group buffers drive 64 gates each, which made the tree 20 ps later, and its two groups came apart, so that every lane shift from 15 on failed. It was dropped. ``make hold-trace`` on trial 6:
+
+.. code-block:: text
+
+   group (trial 6, tree stage)                      served pins  buffers  slack (ps)  check skew (ps)  nominal skew (ps)
+   clk register pairs parting at clk_lanes                  204      204        +0.5            +26.3               +6.6
+   clk register pairs parting at clk_lane_group_*           105      104        +3.3            +22.7               +6.8
+   clk register pairs parting at clk_center                  84       85        -4.8            +33.4               +4.5
+   clk register pairs parting at clk_quadrant_*              52       52        +0.5            +20.3               +4.9
+   clk register pairs parting at clk_tap_*                   40       37        +2.4            +21.1               +8.9
+   clk register pairs on one clock gate                       2        2        +5.8            +10.1               +5.8
+   cfg_clk paths                                            471    1,206       -80.2             +6.2                0.0
+   clk input ports                                          518      804       -51.9            +52.7              +11.9
+   total                                                  1,476    2,494
+
+The register pairs take 484 buffers, against 934 in the first candidate and 2,772 in release 1.0. The lane pairs that still need buffers are the group boundaries (lanes 7 to 8 at -2.2 ps and 15 to 16 at -1.3 ps, parting at the lane trunk) and two pairs within a group (10 to 11 at -1.7 ps and 20 to 21 at -4.1 ps), whose shift gates differ by the leaf trees below them. Their check skew is still 22.7 ps within a group, not 8 ps: the nominal skew fell from 17.9 to 6.8 ps, and the rest is the 5% OCV on about 80 ps of gate and leaf tree on each side below the group buffer.
+
 Not run
 -------
 
