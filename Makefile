@@ -4,7 +4,7 @@ SIGNOFF_OUT ?= build/signoff
 
 .PHONY: all bench bench16 unit cases model-check ci signoff-function signoff-early floorplan-check scan-shift reset-xcheck \
   slvt-check signoff signoff-full layout-check eco-wires drc-draws region-density unit-cells pin-table \
-  boundary-report hold-trace
+  boundary-report hold-trace power-shares
 
 all: bench
 
@@ -68,6 +68,12 @@ eco-wires: eco_route
 PIN_LEF ?= $(VIEWS_DIR)/$(DESIGN_TOP).lef
 pin-table: $(PIN_LEF)
 	$(PYTHON) flow/pin_table.py $(PIN_LEF) $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef doc/pins.rst
+
+# Power of the hold buffers, the clock tree and the other groups, from a sign-off run's power/instances.tsv.
+# POWER_RUN names another sign-off run's folder.
+POWER_RUN ?= $(SIGNOFF_OUT)/full
+power-shares:
+	$(PYTHON) flow/power_shares.py $(POWER_RUN)
 
 # Clock latencies, port-register skew and port slack on the final database, one corner per session
 boundary-report: $(FLOW_BUILD)/final/$(DESIGN_TOP).odb

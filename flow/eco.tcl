@@ -21,16 +21,22 @@ set routed_spef $stage_dir/routed.spef
 # reads that database, with its patches, and the SPEF, so that a round's database keeps the patches of
 # every net that it does not touch. With the extraction and the round in one session, the router later met
 # the whole design without patches (over a million violations in its first iteration) and crashed.
+#
+# The port budgets refer to the register nearest the mean clock arrival, which the constraints pick when
+# they are read. The SPEF is therefore read first, so that the pick is made on the extracted tree, as
+# sign-off makes it. Read before the SPEF, the constraints picked a register whose extracted clock came
+# 2.5 ps after that of the register picked on the extracted tree, so the ECO round left a pass-through
+# input at +3.3 ps in the final stage's report, +0.9 ps with the SPEF read first, and -0.25 ps in sign-off.
 if {$phase eq "repair"} {
   read_db $renamed_db
-  read_constraints
-  check_constraints
   set_layer_parasitics
-  set_dont_use $dont_use_cells
-  set block [ord::get_db_block]
   foreach corner {ss ff} {
     read_spef -corner $corner $routed_spef
   }
+  read_constraints
+  check_constraints
+  set_dont_use $dont_use_cells
+  set block [ord::get_db_block]
 } else {
 load_stage route_detail
 set_layer_parasitics

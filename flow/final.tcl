@@ -11,7 +11,7 @@ source flow/common.tcl
 set_thread_count 4
 
 set ::clock_tree_built 1
-load_stage eco_route
+read_db $build_dir/eco_route/$design_top.odb
 set_layer_parasitics
 
 # FINAL VIEWS
@@ -28,6 +28,10 @@ write_spef $stage_dir/$design_top.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $stage_dir/$design_top.spef
 }
+# The constraints are read after the SPEF, so that the port budgets refer to the register nearest the
+# mean of the extracted clock arrivals, as in the ECO round (flow/eco.tcl) and in sign-off.
+read_constraints
+check_constraints
 
 # REPORT
 report_stage "Final"
