@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/ssbs
 FLOW_STAGES := synth floorplan pins tapcell pdn scan_swap place repair detail_place scan_stitch cts route_global \
-  route_detail eco eco_route final
+  route_detail eco eco_route eco2 eco2_route final
 
 design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
 DESIGN_TOP := $(call design_field,d["top"])
@@ -81,7 +81,33 @@ $(FLOW_BUILD)/eco_route/$(DESIGN_TOP).odb: $(FLOW_BUILD)/eco_route/inputs.sha256
 	    -log $(@D)/full.log flow/eco_route.tcl > /dev/null; }
 
 eco_route: $(FLOW_BUILD)/eco_route/$(DESIGN_TOP).odb
-$(eval $(call physical_stage,final,$(FLOW_BUILD)/eco_route/$(DESIGN_TOP).odb))
+
+# SECOND ECO ROUND
+# The ECO route moves wires of nets that the round did not touch: in the release 1.1 build the input net
+# of a pass-through stage fell from 14.1 to 9.1 fF, and a hold path that the round had left at +8.8 ps came
+# out at 0.0 ps once the routed block was extracted. A second round, extracted after the first round's
+# route, repairs what that route moved, with the same scripts and margins.
+$(FLOW_BUILD)/eco2/inputs.sha256: $(FLOW_BUILD)/eco_route/$(DESIGN_TOP).odb flow/common.tcl flow/eco.tcl $(SDC_FILES) FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/eco2/$(DESIGN_TOP).odb: $(FLOW_BUILD)/eco2/inputs.sha256
+	ECO_FROM=eco_route ECO_PHASE=extract STAGE_DIR=$(@D) openroad -exit -no_splash -threads 8 -log $(@D)/extract.log flow/eco.tcl > /dev/null
+	ECO_FROM=eco_route ECO_PHASE=repair STAGE_DIR=$(@D) openroad -exit -no_splash -threads 8 -log $(@D)/log.txt flow/eco.tcl > /dev/null
+
+eco2: $(FLOW_BUILD)/eco2/$(DESIGN_TOP).odb
+
+$(FLOW_BUILD)/eco2_route/inputs.sha256: $(FLOW_BUILD)/eco2/$(DESIGN_TOP).odb flow/common.tcl flow/eco_route.tcl \
+  $(SDC_FILES) FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/eco2_route/$(DESIGN_TOP).odb: $(FLOW_BUILD)/eco2_route/inputs.sha256
+	rm -f $(@D)/access_error.txt $(@D)/full.log
+	ECO_STAGE=eco2 STAGE_DIR=$(@D) openroad -exit -no_splash -threads 12 -log $(@D)/log.txt flow/eco_route.tcl > /dev/null || \
+	  { test -s $(@D)/access_error.txt && ECO_STAGE=eco2 ECO_ROUTE=full STAGE_DIR=$(@D) openroad -exit -no_splash \
+	    -threads 12 -log $(@D)/full.log flow/eco_route.tcl > /dev/null; }
+
+eco2_route: $(FLOW_BUILD)/eco2_route/$(DESIGN_TOP).odb
+$(eval $(call physical_stage,final,$(FLOW_BUILD)/eco2_route/$(DESIGN_TOP).odb))
 
 # GDS
 # Streamed by KLayout from the final DEF, with the kit's cell layouts merged in.
