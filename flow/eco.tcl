@@ -38,9 +38,7 @@ if {$phase eq "repair"} {
   set_dont_use $dont_use_cells
   set block [ord::get_db_block]
 } else {
-# The first round starts from the detailed route, and the second (ECO_FROM=eco_route) from the first
-# round's route.
-load_stage [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route_detail"}]
+load_stage route_detail
 set_layer_parasitics
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]

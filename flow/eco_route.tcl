@@ -11,7 +11,7 @@ source flow/common.tcl
 set_thread_count 12
 
 set ::clock_tree_built 1
-load_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
+load_stage eco
 set_layer_parasitics
 
 # ECO ROUTE

@@ -86,13 +86,17 @@ eco_route: $(FLOW_BUILD)/eco_route/$(DESIGN_TOP).odb
 # The ECO route moves wires of nets that the round did not touch: in the release 1.1 build the input net
 # of a pass-through stage fell from 14.1 to 9.1 fF, and a hold path that the round had left at +8.8 ps came
 # out at 0.0 ps once the routed block was extracted. A second round, extracted after the first round's
-# route, repairs what that route moved, with the same scripts and margins.
+# route, repairs what that route moved, with the same scripts and margins. Its scripts are flow/eco.tcl and
+# flow/eco_route.tcl with only the stage that they load changed, written into the stage folders, so that
+# the first round's scripts and databases stay as they are.
 $(FLOW_BUILD)/eco2/inputs.sha256: $(FLOW_BUILD)/eco_route/$(DESIGN_TOP).odb flow/common.tcl flow/eco.tcl $(SDC_FILES) FORCE
 	$(stamp)
 
 $(FLOW_BUILD)/eco2/$(DESIGN_TOP).odb: $(FLOW_BUILD)/eco2/inputs.sha256
-	ECO_FROM=eco_route ECO_PHASE=extract STAGE_DIR=$(@D) openroad -exit -no_splash -threads 8 -log $(@D)/extract.log flow/eco.tcl > /dev/null
-	ECO_FROM=eco_route ECO_PHASE=repair STAGE_DIR=$(@D) openroad -exit -no_splash -threads 8 -log $(@D)/log.txt flow/eco.tcl > /dev/null
+	sed 's/^load_stage route_detail$$/load_stage eco_route/' flow/eco.tcl > $(@D)/eco.tcl
+	grep -q '^load_stage eco_route$$' $(@D)/eco.tcl
+	ECO_PHASE=extract STAGE_DIR=$(@D) openroad -exit -no_splash -threads 8 -log $(@D)/extract.log $(@D)/eco.tcl > /dev/null
+	ECO_PHASE=repair STAGE_DIR=$(@D) openroad -exit -no_splash -threads 8 -log $(@D)/log.txt $(@D)/eco.tcl > /dev/null
 
 eco2: $(FLOW_BUILD)/eco2/$(DESIGN_TOP).odb
 
@@ -102,9 +106,11 @@ $(FLOW_BUILD)/eco2_route/inputs.sha256: $(FLOW_BUILD)/eco2/$(DESIGN_TOP).odb flo
 
 $(FLOW_BUILD)/eco2_route/$(DESIGN_TOP).odb: $(FLOW_BUILD)/eco2_route/inputs.sha256
 	rm -f $(@D)/access_error.txt $(@D)/full.log
-	ECO_STAGE=eco2 STAGE_DIR=$(@D) openroad -exit -no_splash -threads 12 -log $(@D)/log.txt flow/eco_route.tcl > /dev/null || \
-	  { test -s $(@D)/access_error.txt && ECO_STAGE=eco2 ECO_ROUTE=full STAGE_DIR=$(@D) openroad -exit -no_splash \
-	    -threads 12 -log $(@D)/full.log flow/eco_route.tcl > /dev/null; }
+	sed 's/^load_stage eco$$/load_stage eco2/' flow/eco_route.tcl > $(@D)/eco_route.tcl
+	grep -q '^load_stage eco2$$' $(@D)/eco_route.tcl
+	STAGE_DIR=$(@D) openroad -exit -no_splash -threads 12 -log $(@D)/log.txt $(@D)/eco_route.tcl > /dev/null || \
+	  { test -s $(@D)/access_error.txt && ECO_ROUTE=full STAGE_DIR=$(@D) openroad -exit -no_splash -threads 12 \
+	    -log $(@D)/full.log $(@D)/eco_route.tcl > /dev/null; }
 
 eco2_route: $(FLOW_BUILD)/eco2_route/$(DESIGN_TOP).odb
 $(eval $(call physical_stage,final,$(FLOW_BUILD)/eco2_route/$(DESIGN_TOP).odb))
