@@ -86,15 +86,19 @@ eco_route: $(FLOW_BUILD)/eco_route/$(DESIGN_TOP).odb
 # The ECO route moves wires of nets that the round did not touch: in the release 1.1 build the input net
 # of a pass-through stage fell from 14.1 to 9.1 fF, and a hold path that the round had left at +8.8 ps came
 # out at 0.0 ps once the routed block was extracted. A second round, extracted after the first round's
-# route, repairs what that route moved, with the same scripts and margins. Its scripts are flow/eco.tcl and
-# flow/eco_route.tcl with only the stage that they load changed, written into the stage folders, so that
-# the first round's scripts and databases stay as they are.
-$(FLOW_BUILD)/eco2/inputs.sha256: $(FLOW_BUILD)/eco_route/$(DESIGN_TOP).odb flow/common.tcl flow/eco.tcl $(SDC_FILES) FORCE
+# route, repairs what that route moved, with the same scripts and margins, and gives the input-port hold
+# paths a guard band against the next route (flow/eco_port_guard.tcl). Its scripts are flow/eco.tcl and
+# flow/eco_route.tcl with only the stage that they load changed and the guard added, written into the stage
+# folders, so that the first round's scripts and databases stay as they are.
+$(FLOW_BUILD)/eco2/inputs.sha256: $(FLOW_BUILD)/eco_route/$(DESIGN_TOP).odb flow/common.tcl flow/eco.tcl \
+  flow/eco_port_guard.tcl $(SDC_FILES) FORCE
 	$(stamp)
 
 $(FLOW_BUILD)/eco2/$(DESIGN_TOP).odb: $(FLOW_BUILD)/eco2/inputs.sha256
-	sed 's/^load_stage route_detail$$/load_stage eco_route/' flow/eco.tcl > $(@D)/eco.tcl
+	sed -e 's/^load_stage route_detail$$/load_stage eco_route/' \
+	  -e 's/^\(  repair_timing -hold .*\)$$/\1\n  source flow\/eco_port_guard.tcl/' flow/eco.tcl > $(@D)/eco.tcl
 	grep -q '^load_stage eco_route$$' $(@D)/eco.tcl
+	grep -q '^  source flow/eco_port_guard.tcl$$' $(@D)/eco.tcl
 	ECO_PHASE=extract STAGE_DIR=$(@D) openroad -exit -no_splash -threads 8 -log $(@D)/extract.log $(@D)/eco.tcl > /dev/null
 	ECO_PHASE=repair STAGE_DIR=$(@D) openroad -exit -no_splash -threads 8 -log $(@D)/log.txt $(@D)/eco.tcl > /dev/null
 

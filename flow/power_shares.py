@@ -6,7 +6,8 @@ The folder is that of a `signoff run` whose power check ran (power/instances.tsv
 of instances.tsv is one leaf instance with its internal, switching, leakage and total power in watts on the
 workload run. The instances are put in groups by name and cell:
 
-- hold buffers: the hold* instances that repair_timing -hold adds in the tree, global-route and ECO rounds;
+- hold buffers: the hold* instances that repair_timing -hold adds in the tree, global-route and ECO rounds,
+  and the hold_guard_* buffers of the second ECO round's port guard;
 - clock tree: the tree's own buffers and pads (clk_*), the tree builder's buffers (clkbuf_*) and every
   clock gate (ICG cells, the gate clones among them);
 - SRAMs: the fakeram macros, whose power is the run's macro_power_mw figure (Liberty's leakage and
@@ -33,7 +34,7 @@ COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_
 
 def group_of(instance, cell):
     leaf = instance.rsplit("/", 1)[-1]
-    if re.fullmatch(r"hold\d+", leaf):
+    if re.fullmatch(r"hold\d+|hold_guard_\d+", leaf):
         return "hold buffers"
     if leaf.startswith(("clk_", "clkbuf_")) or cell.startswith("ICG"):
         return "clock tree"
