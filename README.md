@@ -62,7 +62,7 @@ Open: the candidate has run through global route (2,943 and 213 hold buffers in 
 
 `make gds` runs every stage from synthesis to the GDS. The ECO stage repairs the routed design with parasitics extracted from its wires (the nets that the round adds are estimated from wire load models, as the tool reports), legalizes only the new and resized cells, and removes only the wires of the nets that they touch. The ECO route then routes those nets over the wires of every other net. When the router stops there with DRT-1231 (a pin without access point), a second session removes every signal wire and routes the block again. In the fifth and sixth passes the route over the kept wires stopped that way on the same scan input, so the sixth pass's ECO route was a full route (runs/eco_incremental.rst). This is a known weakness of the flow.
 
-`make views` writes the hand-off views (abstract LEF, SDC, a late and an early timing model at SS and at FF, each from a session of its own, netlist and SPEF) and reads them back. The abstract must have the final die size, each signal pin the side and layer of its port, and an obstruction over the whole die on M1 to M9 and V1 to V8, with V9 and Pad open for the parent's grid. A parent that holds only the block then reads each corner's pair with `read_liberty -max` (late) and `-min` (early), and its latest and earliest arrival at every output must be the late and early arc. `make views-check` compares both models of each corner with the block's own timing on the final database (setup and hold at sample, pass-through, register-port and scan inputs, and clock to output at every output, the late model against the latest arrival and the early model against the earliest) and fails on a difference above 0.1 ps. OpenSTA writes only late clock-to-output arcs, so the early model is a late one whose clock-to-output tables are moved to the earliest arrival. The read-back, the parent sessions and `make views-check` run in OpenROAD. Its database reads the abstract LEF and the final database, and its OpenSTA reads the timing models, with the final SPEF where the block is timed. `views/` holds the committed LEF and models, and the `rebuilt` check of `signoff` compares them with the ones just built. They are still release 1.0's abstract and late-only `ssbs_ss.lib` and `ssbs_ff.lib` until `make views` runs on the final database of release 1.1. The SDC, netlist and SPEF are built and handed off, never committed. `make signoff` runs both, the full `signoff` run and the project's own checks.
+`make views` writes the hand-off views (abstract LEF, SDC, a late and an early timing model at SS and at FF, each from a session of its own, netlist and SPEF) and reads them back. The abstract must have the final die size, each signal pin the side and layer of its port, and an obstruction over the whole die on M1 to M9 and V1 to V8, with V9 and Pad open for the parent's grid. A parent that holds only the block then reads each corner's pair with `read_liberty -max` (late) and `-min` (early), and its latest and earliest arrival at every output must be the late and early arc. `make views-check` compares both models of each corner with the block's own timing on the final database (setup and hold at sample, pass-through, register-port and scan inputs, and clock to output at every output, the late model against the latest arrival and the early model against the earliest) and fails on a difference above 0.1 ps. OpenSTA writes only late clock-to-output arcs, so the early model is a late one whose clock-to-output tables are moved to the earliest arrival. The read-back, the parent sessions and `make views-check` run in OpenROAD. Its database reads the abstract LEF and the final database, and its OpenSTA reads the timing models, with the final SPEF where the block is timed. `views/` holds the committed LEF and models, and the `rebuilt` check of `signoff` compares them with the ones just built. The committed views are those of the release 1.1 build's final database. The SDC, netlist and SPEF are built and handed off, never committed. `make signoff` runs both, the full `signoff` run and the project's own checks.
 
 The SRAMs have no layout in the kit, so the GDS holds them as empty cells, and sign-off checks the own wires against their LEF pins. The deck runs on 109 of the die's 544 windows of 10 um per draw.
 
