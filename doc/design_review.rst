@@ -108,22 +108,22 @@ Each fault below was shown on Plan with a concrete failing case, and Plan was ch
      - high
      - Both stages stay where release 1.0 placed them, and Plan, section Pass-through, states that placement and its reason.
      - ``make boundary-report`` at SS and FF on the release 1.1 final database, against release 1.0's figures
-     - plan changed; boundary report not yet run on a release 1.1 final database
+     - plan changed; on the release 1.1 build ``make boundary-report`` gives ``pt_in`` setup +111.2 ps at SS and hold +10.3 ps at FF, and ``pt_out`` setup +92.5 ps and hold +78.1 ps (release 1.0: +68.7, +18.7, +84.1, +77.1), with both stages still at the west (runs/release_1_1.rst)
    * - R1-2
      - A model with an early clock-to-output at FF only would leave the SS model late, though hold is signed off at SS too (about 12 to 26 ps of optimism at the parent's SS hold), make the parent's FF setup optimistic by 8 to 17 ps, and fail ``make views-check``, which held every clock-to-output arc to the maximum arrival.
      - high
      - A late and an early model for each corner, read with ``read_liberty -max`` and ``-min``, with the input arcs as before.
      - ``make views-check``, holding each early arc to the block's minimum arrival and each late arc to its maximum within 0.1 ps at SS and FF
-     - passes on a tree-stage database (1,324 arcs a corner, largest difference 0.0004 ps), and fails on a model with one early arc moved by 1 ps; not yet run on a release 1.1 final database
+     - passes on a tree-stage database (1,324 arcs a corner, largest difference 0.0004 ps) and on the release 1.1 build's final database in ``make signoff``, and fails on a model with one early arc moved by 1 ps
    * - R1-3
      - An abstract obstructing the whole die on every layer would block V9 and Pad, where the parent's grid lands on the 29 VDD and 28 VSS M9 straps, so the block could not be powered as published.
      - medium
      - M1 to M9 and V1 to V8 are obstructed over the whole die from the south edge, and V9 and Pad are left open.
      - The abstract's read-back in ``make views``
-     - passes on a tree-stage database, and fails on release 1.0's abstract (open south strip, no via obstructions) and on an abstract with a V9 box
+     - passes on a tree-stage database and on the release 1.1 build's final database, and fails on release 1.0's abstract (open south strip, no via obstructions) and on an abstract with a V9 box
    * - R1-4
      - In the folded lane order lanes 15 to 16 and 31 to 0 cross the quadrant line, so lane groups on separate quadrant buffers still part at ``clk_center`` (411 pins, 42.5 ps check skew and 448 buffers in release 1.0). With the ``cfg_clk`` and port groups (about 2,100) and the global-route round (649) left as they are, about 300 buffers would remain for every other pair under a cap of 3,500.
      - medium
-     - The lane gates hang on four group buffers fed from one lane trunk, so group boundaries part just above the group buffers. The buffers that stay are budgeted by group in Plan, section Hold-buffer budget.
+     - The lane gates hang on four group buffers fed from one lane trunk, so group boundaries part just above the group buffers, and the 32 shift gates take no pad of their own. The buffers that stay are budgeted by group in Plan, section Hold-buffer budget.
      - ``make hold-trace`` by parting point on the tree-stage and ECO databases, and the lane-to-lane hold at FF without buffers that the tree stage writes (``lane_shifts.txt``)
-     - see runs/release_1_1.rst for the trial trees; the ECO round of the new tree has not been traced
+     - partly met. Release 1.1 build: lane 15 to 16 at -1.3 ps and 31 to 0 at +12.4 ps at FF without buffers; register pairs 484 tree-stage and 517 first-ECO buffers against 2,772 and 1,481, but 1,001 against the 746 budgeted, with 21 to 23 ps of check skew within a lane group; 3,524 hold buffers in all, 24 over the cap (runs/release_1_1.rst)

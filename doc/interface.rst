@@ -264,7 +264,7 @@ Pass-through bus
 Integration notes
 -----------------
 
-The block is a flat hard macro of 318.60 x 161.46 um with signal pins on M4, M5 and M6 and supply pins on M9 only. Every figure below names the run that made it. Clock and port figures of the sixth pass (commit fc69498) come from ``flow/boundary_report.tcl``, the script of ``make boundary-report``, on its final database and SPEF, the pin tables from the abstract of its ``make views``, and power and IR drop from its sign-off run on the same database. Full-5 is the sign-off run of the fourth pass (commit 3089142), on the RTL before the bridge reset change.
+The block is a flat hard macro of 318.60 x 161.46 um with signal pins on M4, M5 and M6 and supply pins on M9 only. Every figure below names the run that made it. Clock and port figures of release 1.1 come from ``flow/boundary_report.tcl``, the script of ``make boundary-report``, on the release build's final database and SPEF, the pin tables from the abstract of its ``make views``, and power and IR drop from its sign-off run on the same database. Release 1.0's figures (sixth pass, commit fc69498) are listed beside them in runs/release_1_1.rst where they moved. Full-5 is the sign-off run of the fourth pass (commit 3089142), on the RTL before the bridge reset change.
 
 Pins
 ~~~~
@@ -305,7 +305,7 @@ Clocks
 
 Both clocks enter at the north edge, ``clk`` above the correlator and ``cfg_clk`` at the west end of the register port's pins. The parent balances its own tree against the insertion delays below. Delays are the rising edge at each sink, midway between the early and late arrival of the 5% derates, counted from the clock pin. Port registers are the registers behind every data input and ahead of every output. Sign-off holds each of them within 45.2 ps (``clk``) or 203 ps (``cfg_clk``) of its clock's mean arrival at all registers.
 
-.. list-table:: Insertion delay in ps, sixth pass (commit fc69498)
+.. list-table:: Insertion delay in ps, release 1.1 build (``make boundary-report`` on its final database)
    :header-rows: 1
    :widths: 12 8 24 30 26
 
@@ -316,33 +316,33 @@ Both clocks enter at the north edge, ``clk`` above the correlator and ``cfg_clk`
      - SRAM clock pins (min, mean, max)
    * - ``clk``
      - SS
-     - 362.2, 381.7, 420.9
-     - 362.9, 395.9, 18.9
-     - 246.7, 279.9, 292.2
+     - 346.3, 368.1, 422.1
+     - 351.8, 396.8, 28.6
+     - 224.8, 280.1, 311.8
    * - ``clk``
      - FF
-     - 235.0, 249.3, 278.3
-     - 238.8, 268.9, 19.6
-     - 164.8, 177.6, 183.5
+     - 234.5, 244.6, 262.1
+     - 236.4, 259.1, 14.4
+     - 156.9, 178.1, 192.2
    * - ``cfg_clk``
      - SS
-     - 107.3, 110.4, 119.3
-     - 107.8, 113.4, 3.0
+     - 105.3, 107.7, 116.4
+     - 106.1, 110.1, 2.4
      -
    * - ``cfg_clk``
      - FF
-     - 65.1, 67.7, 70.2
-     - 65.4, 70.2, 2.6
+     - 64.0, 65.9, 67.9
+     - 64.8, 67.9, 1.9
      -
 
-``clk`` reaches 10,735 registers, 580 of them port registers, and the ten SRAM clock pins, which it reaches about 100 ps (SS) and 72 ps (FF) ahead of the registers on average. ``cfg_clk`` reaches 132 registers, 79 of them port registers. The sign-off run on the same database gives the same mean arrivals and port-register offsets.
+``clk`` reaches 10,735 registers, 581 of them port registers, and the ten SRAM clock pins, which it reaches about 88 ps (SS) and 67 ps (FF) ahead of the registers on average. Release 1.0's figures were 381.7 and 249.3 ps mean at SS and FF, with the SRAM pins about 100 and 72 ps ahead (runs/release_1_1.rst, section Boundary figures that moved). ``cfg_clk`` reaches 132 registers, 79 of them port registers. The sign-off run on the same database gives the same mean arrivals and port-register offsets.
 
 Port timing
 ~~~~~~~~~~~
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. Each budget counts from the mean arrival of its clock at the block's registers. In the SDC this is the ``-reference_pin`` of the register nearest that mean. Seen from the block's clock pin, every budget therefore starts later by the mean insertion delay above. A minimum delay of 0 ps puts the parent's hold requirement at that mean arrival, so an input may change from then on and an output keeps its value at least until then. The hold margin at FF is what the block keeps beyond this, after the hold uncertainty of 8 ps on ``clk`` and 120 ps on ``cfg_clk``.
 
-.. list-table:: Port budgets in ``func``, with the margins of the sixth pass (commit fc69498) in ps
+.. list-table:: Port budgets in ``func``, with the margins of the release 1.1 build in ps (``make boundary-report``)
    :header-rows: 1
    :widths: 28 10 20 10 14 18
 
@@ -356,61 +356,61 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. Ea
      - ``clk``
      - 400 ps in
      - 0 ps
-     - +106.4
-     - +23.6
+     - +165.8
+     - +19.8
    * - ``pt_in_valid``, ``pt_in_data``
      - ``clk``
      - 450 ps in
      - 0 ps
-     - +68.7
-     - +18.7
+     - +111.2
+     - +10.3
    * - ``pt_out_valid``, ``pt_out_data``
      - ``clk``
      - 410 ps out
      - 0 ps
-     - +84.1
-     - +77.1
+     - +92.5
+     - +78.1
    * - ``irq``
      - ``clk``
      - 360 ps out
      - 0 ps
-     - +364.3
-     - +57.9
+     - +328.5
+     - +72.3
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - ``cfg_clk``
      - 1.8 ns in
      - 0 ps
-     - +1,726.3
-     - +7.0 (``cfg_addr[4]``)
+     - +1,719.1
+     - +18.4 (``port_wdata[7]``)
    * - ``cfg_ack``, ``cfg_rdata``
      - ``cfg_clk``
      - 1.6 ns out
      - 0 ps
-     - +1,910.0
-     - +19.7
+     - +1,900.9
+     - +10.7
    * - ``scan_in``
      - ``clk``
      - 361.7 ps (40%) in
      - 0 ps
-     - +175.0
-     - +19.1
+     - +206.4
+     - +18.3
    * - ``scan_out``
      - ``clk``
      - 361.7 ps (40%) out
      - 0 ps
-     - +283.3
-     - +42.7
+     - +279.6
+     - +56.9
    * - ``scan_en``
      - ``clk``
      - 0 ps in, then at most 6 ns to the registers
      - no hold check
-     - +4,986.6
+     - +5,003.0
      -
    * - ``rst_n``, ``cfg_rst_n``
      - ``clk``, ``cfg_clk``
      - 0 ps in, then at most 904.2 ps to the registers
      - no hold check
-     - +818.7
+     - +818.2
      -
    * - ``scan_mode``
      -
@@ -419,7 +419,7 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. Ea
      -
      -
 
-The worst hold margin over all ports is the one at ``cfg_addr[4]``, into the register bridge, which full-5 found the worst of the whole block at +1.4 ps. In the sixth pass the block's own worst hold path is internal (+6.1 ps at FF in its sign-off run, on a scan input of the second pass-through stage).
+The worst hold margin over all ports is +10.3 ps at the pass-through inputs (``stage1_data[81]``), which the second ECO round's port guard raised to 18 ps before its route took up to about 8 ps of it back. In the release 1.1 build the block's own worst hold path is internal (+8.0 ps at FF in its sign-off run).
 
 In the ``shift`` mode both clocks run at 10 ns, and every port has 4 ns (40%) in and out with a minimum delay of 0 ps.
 

@@ -756,6 +756,8 @@ Release 1.0 added 7,067 hold buffers over its three rounds, 8% of its placed cel
 
 The register pairs therefore get 746 buffers in all three rounds together, against 4,313 in release 1.0. The lane gates hang on one lane trunk through four group buffers, so lanes in one group part below the group buffer and the folded order's group boundaries part just above the group buffers. The model of runs/hold_buffers.rst puts the check skew of neighbouring lanes near 8 ps at FF, against 21.3 ps, which leaves most lane shifts and scan links above the 5 ps margin without a buffer. Scan chains are stitched so that consecutive flops share a clock gate where placement allows, which takes the scan links off the lane-to-lane pairs.
 
+In the release 1.1 build (runs/release_1_1.rst) the groups came out as follows, by ``make hold-trace`` on the tree stage and the first ECO round. ``cfg_clk`` paths took 1,206 and 35 (1,241 against 1,233), and ``clk`` input ports 804 and 25. Register pairs took 484 at the tree stage and 517 in the first ECO round, 1,001 against the 746 budgeted, mostly lane shifts within a lane group whose check skew is still 21 to 23 ps. The global-route round took 238, and a second ECO round 9, neither traced. The second round also adds a guard of 206 buffers on input-port hold paths, since each ECO route reroutes port nets that its round did not touch (section ECO rounds of that record). That is 3,524 in all, 24 over the cap. The input-port guard, which the budget did not foresee, is what the cap does not hold.
+
 Power grid and IR drop
 ----------------------
 

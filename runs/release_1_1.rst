@@ -1,7 +1,36 @@
-Release 1.1, work in progress
-=============================
+Release 1.1
+===========
 
 Release 1.1 changes the clock tree, the scan order and the hand-off views of release 1.0 to recover the hold buffers that the tree causes. Outline, pins, macros, RTL and constraints are those of release 1.0. The stages up to detailed placement are unchanged, so a fresh build of release 1.0's commit up to the tree (the base build, e172bfb) serves as the reference, and its tree stage gives the same 4,810 hold buffers as the sixth pass.
+
+
+Summary
+-------
+
+The release build is one clean clone with an empty build folder, under ``env -i`` with an empty HOME and the locked limits beside the clone (section Release build). Its ``make signoff`` and ``signoff run signoff/ssbs.toml --release`` on the same database @VERDICT@. Release 1.0's figures are from its release run (commit 7e83910), which equals the sixth pass.
+
+.. code-block:: text
+
+   figure                                   release 1.0        release 1.1          target
+   hold buffers, all rounds                 7,067              3,524                at most 3,500 (missed by 24)
+     tree / global route / ECO rounds       4,810 / 649 / 1,608  2,494 / 238 / 577 + 9 + 206 guard
+   placed cells after the ECO rounds        85,331             81,528               at most 82,000
+   power at TT, workload run                24.32 mW           23.91 mW             below 24.32 mW
+     clock network (sign-off's clock group) 5.71 mW            5.36 mW
+     hold buffers (power/instances.tsv)     not measured       0.274 mW (1.1%)
+   setup at SS (sign-off)                   +10.6 ps           +14.2 ps             met, 27 ps uncertainty, 5% OCV
+   hold at FF and in shift (sign-off)       +6.1 ps            +8.0 ps              met, 8 ps uncertainty
+   cell area                                11,669 um2         11,388 um2
+   utilization                              52.8%              52.2%
+   clock skew / port-register skew         58.7 / 19.6 ps     @SKEW@ / @PORTSKEW@ ps   port skew at most 45.2 ps
+   static IR drop VDD / VSS                 1.11% / 2.20%      @IR@        3% per rail
+
+Release 1.0's hold-buffer share of power was not measured: its databases are not on this machine, and a rebuild of its base build past the tree was killed for memory when it ran beside this build's second ECO round. At release 1.1's 0.078 uW per hold buffer, 7,067 buffers would draw about 0.55 mW (an estimate, not a measurement). The clock network's 5.71 mW is the clock group of release 1.0's sign-off run.
+
+The hold-buffer cap is missed by 24. Without the second round's guard on input-port hold paths (206 buffers) the build had 3,318, and sign-off failed hold at a pass-through input by 0.5 ps (section ECO rounds). That and the first candidate (3,706, and a 0.25 ps hold miss) are the three attempts that the record counts, and the release goes on with the best figure that meets every margin.
+
+.. image:: release_1_1.png
+   :alt: Routed release 1.1 block, 318.6 x 161.5 um die: cell outlines, M5 wires, and the SRAMs' placement blockages in red (flow/picture.py on the final DEF)
 
 Trial trees
 -----------
@@ -59,10 +88,10 @@ Scan order
 
 The branch-ordered stitch (runs/scan_order.rst) leaves 539 of 10,841 links on two clock branches, against 3,711, with the same two lockup latches and a passing scan-shift simulation.
 
-Release candidate tree
-----------------------
+First candidate tree
+--------------------
 
-The release candidate is a ``make signoff`` in a clean clone of commit cb2ced3 with an empty build folder, under ``env -i`` with an empty HOME and the locked limits beside the clone. Its tree stage stopped at the new lane-to-lane report, which took every pair of neighbouring lanes to have a timed path. Lanes 8 and 9 have none once the scan links between them are gone. Commit ed70d71 lists such a pair as having no path, and the clone was advanced to it and the tree stage run again from the same scan-stitch database (``make route_global``, tree at eight threads). The stages up to the scan stitch ran from cb2ced3, whose stage inputs up to there equal ed70d71's.
+The first candidate is a ``make signoff`` in a clean clone of commit cb2ced3 with an empty build folder, under ``env -i`` with an empty HOME and the locked limits beside the clone. Its tree stage stopped at the new lane-to-lane report, which took every pair of neighbouring lanes to have a timed path. Lanes 8 and 9 have none once the scan links between them are gone. Commit ed70d71 lists such a pair as having no path, and the clone was advanced to it and the tree stage run again from the same scan-stitch database (``make route_global``, tree at eight threads). The stages up to the scan stitch ran from cb2ced3, whose stage inputs up to there equal ed70d71's.
 
 .. code-block:: text
 
@@ -109,6 +138,24 @@ Global route of the candidate (471 s at eight threads):
 
 The tree and global-route rounds add 3,156 hold buffers together, against 5,459 in release 1.0, which leaves 344 of the 3,500 for the ECO round (1,608 in release 1.0). The candidate was stopped after global route, before the detailed route.
 
+First candidate, routed
+-----------------------
+
+The first candidate's clone (ed70d71, advanced to 518ad73, whose later commits change no stage input) then ran on through the detailed route, the ECO round, its route, the final stage and ``make views``, and ``signoff run --only timing,layout,logic,rebuilt,gatesim`` on that database:
+
+.. code-block:: text
+
+   detailed route                   0 router markers (28 min at eight threads)
+   ECO round                        routed design: setup +17.3 ps at SS, hold -23.8 ps at FF; 550 hold buffers
+   ECO route                        over the kept wires, 0 markers (1,261 s at twelve threads)
+   hold buffers, three rounds       2,943 + 213 + 550 = 3,706 (cap 3,500)
+   sign-off (partial)               setup +17.1 ps; hold -0.254 ps at FF, pt_in_data[14] to the first
+                                    pass-through stage, in func and shift; 81,735 placed cells;
+                                    23.92 mW at TT (clock network 5.40 mW); rebuilt open (views/ of 1.0)
+   make views, views-check          pass (1,228 parent arrivals a corner within 0.0001 ps)
+
+The hold miss came from the flow, not the tree. Each port budget refers to the register nearest the mean clock arrival, which the constraints pick when they are read. The ECO round and the final report read the constraints before the SPEF, so they picked the register on estimated wires. On the final database that register's extracted clock came 2.5 ps after the one picked on the extracted tree, and the final report showed the path at +3.3 ps, against +0.9 ps with the SPEF read first and -0.25 ps in sign-off. Commit 01ac497 reads the SPEF first in both. The first candidate also missed the cap of 3,500 by 206 buffers, and was not taken further.
+
 Shift gates without pads (trials 6 and 7)
 -----------------------------------------
 
@@ -146,10 +193,110 @@ Trial 7's group buffers drive 64 gates each, which made the tree 20 ps later, an
 
 The register pairs take 484 buffers, against 934 in the first candidate and 2,772 in release 1.0. The lane pairs that still need buffers are the group boundaries (lanes 7 to 8 at -2.2 ps and 15 to 16 at -1.3 ps, parting at the lane trunk) and two pairs within a group (10 to 11 at -1.7 ps and 20 to 21 at -4.1 ps), whose shift gates differ by the leaf trees below them. Their check skew is still 22.7 ps within a group, not 8 ps: the nominal skew fell from 17.9 to 6.8 ps, and the rest is the 5% OCV on about 80 ps of gate and leaf tree on each side below the group buffer.
 
-Not run
--------
 
-- No release 1.1 database has been routed in detail, so the ECO round, placed cells after it, power on the workload run, IR drop and sign-off have not been measured on it.
-- ``make views`` and ``make views-check`` ran only on a tree-stage database (placement parasitics), not on a final database, and ``views/`` still holds release 1.0's abstract and models.
-- ``make boundary-report`` has not run on a release 1.1 final database, so the boundary figures that the parent timed against (insertion delays, port hold margins, pin table) have not been measured again.
-- No DRC draw ran on a release 1.1 GDS.
+Release build
+-------------
+
+A clean clone of commit 3059982 (trial 6's tree) with an empty build folder ran ``make route_global`` and ``make route_detail`` under ``env -i`` with an empty HOME, the locked limits beside the clone. Its stages gave, at eight threads (twelve for the ECO routes):
+
+.. code-block:: text
+
+   tree stage          4,939 cells added, 648 pads, 0 lane trunk stages, 2,494 hold buffers, settled in 3 rounds
+                       skew 54.9 / 39.8 ps at SS / FF, port-register offset 12.5 / 20.2 ps, SRAM lead 67.6 to 77.5 ps at FF
+                       setup +9.9 ps at SS, hold -5.3 ps at FF after repair (the stage's own report)
+   global route        0 overflow, 658,752 um, setup -2.2 ps (TNS -4.0 ps), 238 hold buffers, hold -3.5 ps
+   detailed route      0 router markers, 1,664 s, setup +33.5 ps
+   ECO round           routed: setup +14.2 ps, hold -14.8 ps; 582 endpoints, 577 hold buffers; route over the kept wires, 1,216 s, 0 markers
+   second ECO round    routed: hold 0.0 ps; 9 endpoints, 9 hold buffers, and the port guard's 206; route over the kept wires, 1,198 s, 0 markers
+   final               setup +14.2 ps at SS, hold +8.0 ps at FF
+
+The tree stage equals trial 6 exactly (the same 2,494 buffers and the same trace), at eight threads against four. The clone was advanced during the run, each time before the stages whose inputs the new commit changed had run: to 01ac497 during the detailed route (ECO round and final stage read the SPEF before the constraints), to 5485c72 and d797f52 after the first ECO route (second ECO round, then its port guard), and to 280e0b2 and 8408f38 after the final stage (the committed views and the renewed sign-off record). No stage that had run was run again from a changed input, with one exception, stated here in full. Advanced first to cd61ae5, whose ECO scripts took the loaded stage from a variable, the clone started the ECO stage again. It was stopped in the extraction session, after that session had rewritten ``renamed.odb`` and ``routed.spef`` from the same routed database with the same script text, and before the repair. Commit 5485c72 put the ECO scripts back as they were, and the stage's input list was written back with their hashes, since the stopped run had stamped the changed script. ``make`` then found the ECO stage and its route up to date. ``make hold-trace`` of the ECO round ran on those two rewritten files.
+
+ECO rounds
+----------
+
+``make hold-trace`` on the first ECO round (timed on the round's own SPEF, margin 8 ps):
+
+.. code-block:: text
+
+   group (first ECO round)                          served pins  buffers  slack (ps)  check skew (ps)  nominal skew (ps)
+   clk register pairs parting at clk_lane_group_*           326      321        +6.0            +21.1               +5.6
+   clk register pairs on one clock gate                      79       75        +6.7             +9.0               +3.5
+   clk register pairs parting at clk_tap_*                   61       61        +6.8            +12.1               +0.3
+   clk register pairs parting at clk_quadrant_*              37       37        +5.7            +18.7               +3.0
+   clk register pairs parting at clk_lanes                   16       16        +6.9            +35.8              +15.4
+   clk register pairs parting at clk_center                   7        7        +4.4            +35.1               +9.7
+   cfg_clk paths                                             35       35        +4.9             +9.2               -0.4
+   clk input ports                                           25       25        -2.2            +47.0              +10.2
+   total                                                    586      577
+
+Most of the round's buffers serve pins between 5 and 8 ps without them: the round's margin is 3 ps above the tree's. The trace session reads the constraints before the SPEF, so its budgets refer to a different register than the round's (``u_phase_align.differential_im[24]``), which moves the port rows by a few ps.
+
+Each ECO route reroutes input port nets that its round did not touch. The net of ``pt_in_data[7]`` went from 14.1 fF (detailed route) to 9.1 fF after the first ECO route and 3.6 fF after the second, and ``pt_in_data[8]`` from 11.8 to 7.5 fF in the second, whose round had touched one net. Through the port's driving cell that took 5 to 9 ps off their hold paths at FF:
+
+.. code-block:: text
+
+   database after                   worst hold in the final report   sign-off hold
+   first ECO route                  +0.0 ps (stage1_data[7])         -0.50 ps, pt_in_data[7] (signoff run --only slack)
+   second ECO round, no guard       +0.4 ps (stage1_data[8])         not run
+   second ECO round with guard      +8.0 ps (internal)               +7.97 ps
+
+The second round (commit cd61ae5 and after) repairs what the first route moved, and its port guard (``flow/eco_port_guard.tcl``) gives every input-port hold path at FF 10 ps above the margin, the largest loss seen rounded up: 203 paths took a buffer, and 3 a second one. After the second route the worst input-port hold path has +10.3 ps at FF (``make boundary-report``), so that route again took up to about 8 ps from a guarded path. The guard holds what the routes take, at 206 buffers, and those are the buffers by which the cap is missed. A route that leaves the port nets alone would need none of them. That has not been found.
+
+Power
+-----
+
+``make power-shares`` on the record run's ``power/instances.tsv`` (TT, workload run):
+
+.. code-block:: text
+
+   group          instances  internal switching   leakage     total   share
+                                 (mW)      (mW)      (mW)      (mW)
+   hold buffers       3,524     0.134     0.139     0.001     0.274    1.1%
+   clock tree         2,512     3.491     1.856     0.011     5.357   22.4%
+   SRAMs                 10         -         -         -     9.350   39.1%
+   registers         10,867     3.528     0.354     0.031     3.912   16.4%
+   other cells       64,625     2.123     2.773     0.120     5.016   21.0%
+   total                                                     23.910
+
+The clock tree here (the ``clk_*`` and ``clkbuf_*`` cells and the clock gates) equals sign-off's clock group, 5.357 mW. The first candidate drew 23.92 mW with 3,706 hold buffers (0.244 mW) and a clock tree of 5.40 mW. Most of the 0.41 mW saved against release 1.0 is in the clock network (0.35 mW: 648 pads against 885) and the 3,800 fewer cells.
+
+Boundary figures that moved
+---------------------------
+
+``make boundary-report`` on the release build's final database and SPEF, one corner per session, against the figures that Interface, section Integration notes, gave for release 1.0 (ps):
+
+.. code-block:: text
+
+   figure                                         release 1.0              release 1.1
+   clk registers at SS (min, mean, max)           362.2, 381.7, 420.9      346.3, 368.1, 422.1
+   clk registers at FF (min, mean, max)           235.0, 249.3, 278.3      234.5, 244.6, 262.1
+   clk port registers off the mean, SS / FF       18.9 / 19.6              28.6 / 14.4
+   SRAM clock pins at SS (min, mean, max)         246.7, 279.9, 292.2      224.8, 280.1, 311.8
+   SRAM clock pins at FF (min, mean, max)         164.8, 177.6, 183.5      156.9, 178.1, 192.2
+   cfg_clk registers at SS / FF (mean)            110.4 / 67.7             107.7 / 65.9
+   pt_in setup at SS / hold at FF                 +68.7 / +18.7            +111.2 / +10.3
+   pt_out setup at SS / hold at FF                +84.1 / +77.1            +92.5 / +78.1
+   sample bus setup / hold                        +106.4 / +23.6           +165.8 / +19.8
+   irq setup / hold                               +364.3 / +57.9           +328.5 / +72.3
+   register port in setup / hold                  +1,726.3 / +7.0          +1,719.1 / +18.4
+   register port out setup / hold                 +1,910.0 / +19.7         +1,900.9 / +10.7
+   scan in setup / hold                           +175.0 / +19.1           +206.4 / +18.3
+   scan out setup / hold                          +283.3 / +42.7           +279.6 / +56.9
+
+Both pass-through stages stay at the west, as in release 1.0 (R1-1): stage 1 registers lie at x 3.4 to 167.6 um and stage 2 at 5.2 to 169.2 um. The pin table (``make pin-table`` from the new abstract, doc/pins.rst) lists every pin in the same place and layer as before; only the obstructions changed, which now start at the south edge (y 0.000 um instead of 0.901 um). A parent timed against release 1.0's views must take the new insertion delays and margins above, and the late and early models.
+
+DRC draws
+---------
+
+@DRC@
+
+What failed or went unchecked
+-----------------------------
+
+- The hold-buffer cap of 3,500 is missed by 24 (section ECO rounds).
+- The check skew of neighbouring lanes within a group is 21 to 23 ps at FF, not near 8 ps. The nominal skew fell to 5.6 to 6.8 ps; the rest is OCV on about 80 ps of gate and leaf tree on each side below the group buffer. Register groups other than the lanes (``clk_center``, quadrant and tap pairs) were not given shared branches.
+- The lane shifts at the group boundaries (7 to 8 and 15 to 16) and two within a group (10 to 11, 20 to 21) still need hold buffers (-1.3 to -4.1 ps at FF without them).
+- Release 1.0's hold-buffer power share was not measured (section Summary).
+- The global-route round and the second ECO round were not traced by ``make hold-trace``.
+- The ECO routes reroute untouched input port nets; the port guard covers the largest loss seen (8.8 ps), not a bound.

@@ -2,36 +2,38 @@
 
 Mohaka-SSBS is the FR2 SSB beam-sweep synchronizer of an mmWave handset modem, built as an ASAP7 hard macro with a 1.10592 GHz compute clock. It correlates two polarization streams of 8-bit I/Q samples at 15.36 Msps against nine PSS hypotheses in four phase-aligned 32-tap segments, accumulates the metrics of 64 SSBs by 32 lags over repeated sweeps in nine SRAM banks, and keeps the best eight candidates of each receive beam. A 256-bit pass-through bus crosses the block with exactly two register stages.
 
-![Routed block, M2 to M7 only, 318.6 x 161.5 um die: coefficient SRAM at the south-west corner, nine metric banks along the south edge](runs/full_pass6.png)
+![Routed release 1.1 block, 318.6 x 161.5 um die: cell outlines, M5 wires and the SRAMs' placement blockages; coefficient SRAM at the south-west corner, nine metric banks along the south edge](runs/release_1_1.png)
 
-Release 1.0 is commit 7e83910. From a clean clone of it, with an empty build folder and the locked limits beside the clone, `make signoff` passed every step, and its sign-off run and `signoff run signoff/ssbs.toml --release` on the same database both end **SIGNOFF PASS** (runs/release_1_0.rst). The release run repeats the sixth full pass (runs/full_pass6.rst) exactly, down to a byte-identical final DEF, so the figures below are those of both. The clone started at commit c08b86a and was advanced to 7e83910 during the detailed route; the commits between them change no stage input.
+Release 1.1 is commit @REL@. From a clean clone with an empty build folder and the locked limits beside the clone, `make signoff` passed every step, and its sign-off run and `signoff run signoff/ssbs.toml --release` on the same database both end **SIGNOFF PASS** (runs/release_1_1.rst). The clone started at commit 3059982 and was advanced during the run, each time before the stages whose inputs the new commit changed; the record states each step. Release 1.0 is commit 7e83910 (runs/release_1_0.rst) and stays buildable from it.
 
-RTL freeze is declared at commit 7c42895, the last commit that changed `rtl/` before the freeze. One change has been made since: the register bridge's compute half now stays in reset until the compute reset's release in `cfg_clk` has been seen in `clk`, because the `rst_short` bench test showed a held write performed twice after a short `rst_n` pulse (review item DR-14). The outline is fixed at a 314.28 x 157.14 um core (582 rows, 2:1) inside a 318.60 x 161.46 um die (51,441.2 um2), which holds the routed cells, taps and macros at 52.8%.
+RTL freeze is declared at commit 7c42895, the last commit that changed `rtl/` before the freeze. One change has been made since: the register bridge's compute half now stays in reset until the compute reset's release in `cfg_clk` has been seen in `clk`, because the `rst_short` bench test showed a held write performed twice after a short `rst_n` pulse (review item DR-14). Release 1.1 changes no RTL and no constraint. The outline is fixed at a 314.28 x 157.14 um core (582 rows, 2:1) inside a 318.60 x 161.46 um die (51,441.2 um2), which holds the routed cells, taps and macros at 52.2%.
 
 ## Targets
 
-Figures from the release run's sign-off (commit 7e83910), whose database equals that of the sixth full pass (commit fc69498), unless the row says otherwise.
+Figures from the release 1.1 sign-off run (`make signoff`, commit @REL@) unless the row says otherwise.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| compute clock at SS, 0.63 V, 100 C | 0.9042 ns, 27 ps setup uncertainty, 5% OCV | setup met with 10.6 ps (bank 7 read-back register to its SRAM's write data) | release, 7e83910 |
-| hold at FF | 8 ps uncertainty | met with 6.1 ps in func and shift (pass-through second stage, scan input), after 1,608 hold buffers in the ECO round | release, 7e83910 |
-| clock tree | designed tree, SRAM clocks about 70 ps early | skew 58.7 ps; port-register skew at most 19.6 ps against 45.2 ps; clock-pin slew 41.6 ps at TT against 60 ps; SRAM lead 65.0 to 83.6 ps at FF after the tree | release, 7e83910; cts stage |
-| configuration clock | 4.069 ns, 120 ps uncertainty | setup and hold met | release, 7e83910 |
-| throughput | 72 segments per sample | 72 (`FIGURE segments_per_sample`, 36 at 16 lanes) | release, 7e83910 |
-| port budgets | 400, 450/410, 360, 1800/1600 ps | signoff sdc, constrained and clocks pass | release, 7e83910 |
-| modes | func and 10 ns shift | both timed at SS, TT and FF, setup and hold met in each | release, 7e83910 |
-| scan | 16 chains | 16 chains of 678 to 679 flops, 2 lockup latches; scan shift simulation passes on the final database | release, 7e83910 |
-| routing | no overflow, M1 to M7 for signals | 0 overflow at global route, 0 router markers after detailed and ECO route; signoff routing passes | release, 7e83910 |
-| RTL against layout | register-by-register comparison | rtl passes (924 of 34,427 points by random runs); equiv and gatesim pass | release, 7e83910 |
-| DRC and LVS | no class of error beyond a stock block's | drc passes on 109 of 544 windows, and on four more draws of the sixth pass's identical GDS, 270 windows together (runs/drc_draws.rst); lvs passes | release, 7e83910 |
-| electrical | Liberty and SDC limits, a buffer at each port | 0 slew or capacitance misses, 0 unbuffered ports | release, 7e83910 |
-| outline | 2:1, 53% utilization at RTL freeze; die area 51,441.0 to 51,441.3 um2 | 314.28 x 157.14 um core; 52.8% utilization; die 51,441.2 um2 (goal met) | release, 7e83910 |
-| SLVT share | at most 35% of cells | 6.8% (5,792 of 85,331) | release, 7e83910 |
-| power | on the workload run | 24.32 mW at TT (9.35 mW in the SRAMs, 5.71 mW in the clock network) | release, 7e83910 |
-| static IR drop | 3% per rail | VDD 1.11% (7.75 mV), VSS 2.20% (15.4 mV) | release, 7e83910 |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches (`signoff` coverage) | release, 7e83910 |
-| cells | about 50,000 placed (plan) | 85,331 placed after the ECO round, 75,159 after synthesis | release, 7e83910 |
+| compute clock at SS, 0.63 V, 100 C | 0.9042 ns, 27 ps setup uncertainty, 5% OCV | setup met with 14.2 ps (bank 3 write data) | release 1.1, @REL@ |
+| hold at FF | 8 ps uncertainty; flow margins 5 ps (tree, global route) and 8 ps (ECO rounds) | met with 8.0 ps in func and shift | release 1.1, @REL@ |
+| clock tree | designed tree, SRAM clocks about 70 ps early | skew @SKEW@ ps; port-register skew at most @PORTSKEW@ ps against 45.2 ps; clock-pin slew @SLEW@ ps at TT against 60 ps; SRAM lead 67.6 to 77.5 ps at FF after the tree | release 1.1, @REL@; cts stage |
+| configuration clock | 4.069 ns, 120 ps uncertainty | setup and hold met | release 1.1, @REL@ |
+| throughput | 72 segments per sample | 72 (`FIGURE segments_per_sample`, 36 at 16 lanes) | release 1.1, @REL@ |
+| port budgets | 400, 450/410, 360, 1800/1600 ps | signoff sdc, constrained and clocks pass | release 1.1, @REL@ |
+| modes | func and 10 ns shift | both timed at SS, TT and FF, setup and hold met in each | release 1.1, @REL@ |
+| scan | 16 chains | 16 chains of 678 to 679 flops ordered by clock branch, 2 lockup latches; scan shift simulation passes on the final database | release 1.1, @REL@ |
+| routing | no overflow, M1 to M7 for signals | 0 overflow at global route, 0 router markers after the detailed route and both ECO routes; signoff routing passes | release 1.1, @REL@ |
+| RTL against layout | register-by-register comparison | @RTL@ | release 1.1, @REL@ |
+| DRC and LVS | no class of error beyond a stock block's | @DRCROW@ | release 1.1, @REL@ |
+| electrical | Liberty and SDC limits, a buffer at each port | @ELEC@ | release 1.1, @REL@ |
+| outline | 2:1, 53% utilization at RTL freeze; die area 51,441.0 to 51,441.3 um2 | 314.28 x 157.14 um core; 52.2% utilization; die 51,441.2 um2 (goal met) | release 1.1, @REL@ |
+| SLVT share | at most 35% of cells | @SLVT@ | release 1.1, @REL@ |
+| power | on the workload run | 23.91 mW at TT (9.35 mW in the SRAMs, 5.36 mW in the clock network, 0.27 mW in the hold buffers), against 24.32 mW in release 1.0 | release 1.1, @REL@ |
+| static IR drop | 3% per rail | @IRROW@ | release 1.1, @REL@ |
+| coverage | 90% of lines and branches | @COV@ | release 1.1, @REL@ |
+| hold buffers (release 1.1) | at most 3,500 over all rounds | **missed**: 3,524 (2,494 tree, 238 global route, 577 and 9 in the ECO rounds, 206 in the input-port guard), against 7,067 in release 1.0 | release 1.1, @REL@ |
+| placed cells (release 1.1) | at most 82,000 after the ECO rounds | 81,528, against 85,331 | release 1.1, @REL@ |
+| cells | about 50,000 placed (plan) | 81,528 placed after the ECO rounds, 75,159 after synthesis | release 1.1, @REL@ |
 
 Details of each run are in [runs/](runs/runs.rst).
 
@@ -47,28 +49,37 @@ Open or not run:
 - Four surviving mutants are argued equivalent at the ports and not proved (runs/mutants.rst).
 - The tree change that would remove about half of the hold buffers has not been built (runs/hold_buffers.rst).
 
-## Release 1.1, in progress
+## Release 1.1
 
-Release 1.1 keeps release 1.0's outline, pins, macros, RTL and constraints and changes the clock tree, the scan order and the hand-off views. It is not signed off. The record of the work so far is runs/release_1_1.rst.
+Signed off as release 1.0 was, with the same outline, pins, macros, RTL and constraints, and every margin kept (hold 5 ps after the tree and global route, 8 ps in the ECO rounds; 27 and 8 ps uncertainty on `clk`, 120 ps on `cfg_clk`, 5% OCV). What changed since 1.0 (runs/release_1_1.rst):
 
-- Clock tree: the 128 lane gates hang on four group buffers in the folded lane order, fed from one lane trunk on `clk_center`, so that neighbouring lanes part below the group buffers and the group boundaries (lanes 15 to 16 and 31 to 0 among them) just above them.
+- Clock tree (`flow/cts.tcl`): the 128 lane gates hang on four group buffers in the folded lane order, fed from one lane trunk on `clk_center`. The 32 lane shift gates take no pad of their own, and the other branches are settled to the target in rounds that legalize and move a branch one way only. Tree-stage hold buffers fell from 4,810 to 2,494, register pairs from 2,772 to 484.
 - Scan stitch: each chain is ordered by clock branch, so 10,302 of 10,841 links share a clock gate clone or a free-register buffer, against 7,130 (runs/scan_order.rst).
-- Views: a late and an early timing model for each corner, and an abstract obstructed on M1 to M9 and V1 to V8 over the whole die with V9 and Pad open.
-- `make hold-trace` remakes the hold-buffer record's tables from a tree-stage and an ECO database.
+- ECO: the round reads the SPEF before the constraints, so port budgets refer to the register nearest the extracted mean clock, as in sign-off. A second round after the first ECO route repairs what that route moved and guards input-port hold paths by 10 ps, since each ECO route reroutes input port nets that its round did not touch.
+- Views: a late and an early timing model for each corner, and an abstract obstructed on M1 to M9 and V1 to V8 over the whole die with V9 and Pad open. The integration notes give the new insertion delays, port margins and power; the boundary figures that moved are listed in the record.
+- New targets: `make hold-trace` and `make power-shares`.
 
-Open: the candidate has run through global route (2,943 and 213 hold buffers in the tree and global-route rounds, against 4,810 and 649), but no release 1.1 database has been routed in detail, so its ECO round, placed cells, power and sign-off are not measured, and `views/` still holds release 1.0's files (`signoff/pending` lists `rebuilt`). Release 1.0 stays buildable from commit 7e83910.
+Open or not run:
+- The hold-buffer cap is missed by 24 (3,524 against 3,500); the input-port guard's 206 buffers are what the cap does not hold.
+- Neighbouring lanes within a group have 21 to 23 ps of check skew at FF, not the 8 ps of the model; register groups other than the lanes were not given shared branches.
+- Release 1.0's hold-buffer power share was not measured; its databases are not on this machine.
+- @DRCOPEN@
+- The SRAM views are typical only, so power, IR drop and timing at the SRAM pins are estimates.
+- @RTLOPEN@
+- Four surviving mutants are argued equivalent at the ports and not proved (runs/mutants.rst).
 
 ## State of the flow
 
-`make gds` runs every stage from synthesis to the GDS. The ECO stage repairs the routed design with parasitics extracted from its wires (the nets that the round adds are estimated from wire load models, as the tool reports), legalizes only the new and resized cells, and removes only the wires of the nets that they touch. The ECO route then routes those nets over the wires of every other net. When the router stops there with DRT-1231 (a pin without access point), a second session removes every signal wire and routes the block again. In the fifth and sixth passes the route over the kept wires stopped that way on the same scan input, so the sixth pass's ECO route was a full route (runs/eco_incremental.rst). This is a known weakness of the flow.
+`make gds` runs every stage from synthesis to the GDS. The ECO stage repairs the routed design with parasitics extracted from its wires (the nets that the round adds are estimated from wire load models, as the tool reports), legalizes only the new and resized cells, and removes only the wires of the nets that they touch. The ECO route then routes those nets over the wires of every other net. When the router stops there with DRT-1231 (a pin without access point), a second session removes every signal wire and routes the block again. In the fifth and sixth passes the route over the kept wires stopped that way on the same scan input, so the sixth pass's ECO route was a full route (runs/eco_incremental.rst). In the release 1.1 build both ECO routes ran over the kept wires. A second ECO round (`eco2`, `eco2_route`) runs the same scripts on the first round's routed and extracted result, and adds a 10 ps guard on input-port hold paths (`flow/eco_port_guard.tcl`), since each ECO route reroutes input port nets that its round did not touch and took up to 8.8 ps from their hold paths at FF.
 
 `make views` writes the hand-off views (abstract LEF, SDC, a late and an early timing model at SS and at FF, each from a session of its own, netlist and SPEF) and reads them back. The abstract must have the final die size, each signal pin the side and layer of its port, and an obstruction over the whole die on M1 to M9 and V1 to V8, with V9 and Pad open for the parent's grid. A parent that holds only the block then reads each corner's pair with `read_liberty -max` (late) and `-min` (early), and its latest and earliest arrival at every output must be the late and early arc. `make views-check` compares both models of each corner with the block's own timing on the final database (setup and hold at sample, pass-through, register-port and scan inputs, and clock to output at every output, the late model against the latest arrival and the early model against the earliest) and fails on a difference above 0.1 ps. OpenSTA writes only late clock-to-output arcs, so the early model is a late one whose clock-to-output tables are moved to the earliest arrival. The read-back, the parent sessions and `make views-check` run in OpenROAD. Its database reads the abstract LEF and the final database, and its OpenSTA reads the timing models, with the final SPEF where the block is timed. `views/` holds the committed LEF and models, and the `rebuilt` check of `signoff` compares them with the ones just built. The committed views are those of the release 1.1 build's final database. The SDC, netlist and SPEF are built and handed off, never committed. `make signoff` runs both, the full `signoff` run and the project's own checks.
 
 The SRAMs have no layout in the kit, so the GDS holds them as empty cells, and sign-off checks the own wires against their LEF pins. The deck runs on 109 of the die's 544 windows of 10 um per draw.
 
 Known weaknesses:
-- The ECO route falls back to a full route, as above.
-- The hold buffers (7,067 in the sixth pass) come mostly from register pairs in neighboring clock branches (runs/hold_buffers.rst). The tree change that this points to has not been built.
+- The ECO route can fall back to a full route, as above.
+- The ECO routes reroute input port nets that their round did not touch. The guard covers the largest loss seen, not a bound, and costs 206 hold buffers.
+- Neighbouring lanes within a lane group part below their group buffer but keep 21 to 23 ps of check skew at FF, and lane shifts across group boundaries still need hold buffers (runs/release_1_1.rst).
 
 ## Layout of the repository
 
@@ -91,7 +102,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's self-checks, the quantizer and rotator unit benches, `signoff run signoff/ssbs.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check. `make signoff` builds the block to GDS, writes the hand-off views, and runs the full `signoff` run and the project's own checks on the final database (timing models, scan shift, layout check, SLVT share, four-state reset). From an empty build folder it took 2 h 33 min on the 15-core machine of the sixth pass, with the tree and global route at eight threads and the detailed routes at twelve, and runs outside CI. Other targets: `make bench` (all twelve bench runs), `make bench16` (the same runs at 16 lanes on `tests/cases/l16`), `make unit`, `make cases`, `make synth`, `make place`, `make detail_place`, `make scan_stitch`, the project's own checks `make scan-shift`, `make reset-xcheck`, and `make floorplan-check`, `make eco-wires` (signal nets that the ECO route kept, rerouted or added, against the ECO stage's starting database) `make drc-draws` (four more seeds of the DRC deck side by side, and the windows that they and the main run covered together), `make views-check`, `make pin-table` (the pin tables of the integration notes, from the abstract), `make boundary-report` (clock latencies, port-register skew and port slack at SS and FF on the final database), `make unit-cells` (cells by unit after synthesis), `make region-density` (cell density of each floorplan region after global route) and `make hold-trace` (the hold buffers of the tree round, and of the ECO round where its database exists, traced to the pins they serve and timed at FF without them).
+It runs the model's self-checks, the quantizer and rotator unit benches, `signoff run signoff/ssbs.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check. `make signoff` builds the block to GDS, writes the hand-off views, and runs the full `signoff` run and the project's own checks on the final database (timing models, scan shift, layout check, SLVT share, four-state reset). From an empty build folder it took 2 h 33 min on the 15-core machine of the sixth pass, with the tree and global route at eight threads and the detailed routes at twelve, and runs outside CI; the release 1.1 build's stages took about 2 h 10 min (tree 689 s, detailed route 1,664 s, ECO routes 1,216 and 1,198 s) before the sign-off run. Other targets: `make bench` (all twelve bench runs), `make bench16` (the same runs at 16 lanes on `tests/cases/l16`), `make unit`, `make cases`, `make synth`, `make place`, `make detail_place`, `make scan_stitch`, the project's own checks `make scan-shift`, `make reset-xcheck`, and `make floorplan-check`, `make eco-wires` (signal nets that the ECO route kept, rerouted or added, against the ECO stage's starting database) `make drc-draws` (four more seeds of the DRC deck side by side, and the windows that they and the main run covered together), `make views-check`, `make pin-table` (the pin tables of the integration notes, from the abstract), `make boundary-report` (clock latencies, port-register skew and port slack at SS and FF on the final database), `make unit-cells` (cells by unit after synthesis), `make region-density` (cell density of each floorplan region after global route) `make hold-trace` (the hold buffers of the tree round, and of the first ECO round where its database exists, traced to the pins they serve and timed at FF without them) and `make power-shares` (a sign-off run's `power/instances.tsv` summed by hold buffers, clock tree, SRAMs, registers and other cells).
 
 ## Tools
 
