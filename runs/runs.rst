@@ -316,3 +316,33 @@ One row per flow run that decided something. Slack is setup at SS (0.63 V, 100 C
      - not run
      - 5,430 cells added by the tree
      - release_1_1.rst
+   * - candidate-1.1
+     - 518ad73 (the tree-1.1 clone, run on)
+     - detailed route, ECO round, final, make views; signoff --only timing, layout, logic, rebuilt, gatesim
+     - +17.1 (final)
+     - 0
+     - -0.254 (sign-off, pt_in_data[14]); 3,706 hold buffers
+     - 0
+     - 0 router markers; drc not run
+     - 11,406 (sign-off's cell area)
+     - release_1_1.rst
+   * - tree-1.1b
+     - 3059982 (trial 6), tree stage alone on the candidate's scan-stitch database
+     - shift gates without own pads, converging settle; make hold-trace
+     - +9.9
+     - 0.0
+     - -5.3 (tree stage); 2,494 hold buffers
+     - not run
+     - not run
+     - 4,939 cells added by the tree
+     - release_1_1.rst
+   * - release-1.1
+     - 8408f38 (started at 3059982, advanced as the record states)
+     - complete make signoff and signoff run --release
+     - +14.2 (final), +14.15 (sign-off)
+     - 0
+     - +8.0 (final), +7.968 (sign-off); 3,524 hold buffers
+     - 0
+     - 0 router markers; @DRCRUNS@
+     - 11,388 (sign-off's cell area)
+     - release_1_1.rst

@@ -4,36 +4,36 @@ Mohaka-SSBS is the FR2 SSB beam-sweep synchronizer of an mmWave handset modem, b
 
 ![Routed release 1.1 block, 318.6 x 161.5 um die: cell outlines, M5 wires and the SRAMs' placement blockages; coefficient SRAM at the south-west corner, nine metric banks along the south edge](runs/release_1_1.png)
 
-Release 1.1 is commit @REL@. From a clean clone with an empty build folder and the locked limits beside the clone, `make signoff` passed every step, and its sign-off run and `signoff run signoff/ssbs.toml --release` on the same database both end **SIGNOFF PASS** (runs/release_1_1.rst). The clone started at commit 3059982 and was advanced during the run, each time before the stages whose inputs the new commit changed; the record states each step. Release 1.0 is commit 7e83910 (runs/release_1_0.rst) and stays buildable from it.
+Release 1.1 is commit 8408f38. From a clean clone with an empty build folder and the locked limits beside the clone, `make signoff` passed every step, and its sign-off run and `signoff run signoff/ssbs.toml --release` on the same database both end **SIGNOFF PASS** (runs/release_1_1.rst). The clone started at commit 3059982 and was advanced during the run, each time before the stages whose inputs the new commit changed; the record states each step. Release 1.0 is commit 7e83910 (runs/release_1_0.rst) and stays buildable from it.
 
 RTL freeze is declared at commit 7c42895, the last commit that changed `rtl/` before the freeze. One change has been made since: the register bridge's compute half now stays in reset until the compute reset's release in `cfg_clk` has been seen in `clk`, because the `rst_short` bench test showed a held write performed twice after a short `rst_n` pulse (review item DR-14). Release 1.1 changes no RTL and no constraint. The outline is fixed at a 314.28 x 157.14 um core (582 rows, 2:1) inside a 318.60 x 161.46 um die (51,441.2 um2), which holds the routed cells, taps and macros at 52.2%.
 
 ## Targets
 
-Figures from the release 1.1 sign-off run (`make signoff`, commit @REL@) unless the row says otherwise.
+Figures from the release 1.1 sign-off run (`make signoff`, commit 8408f38) unless the row says otherwise.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| compute clock at SS, 0.63 V, 100 C | 0.9042 ns, 27 ps setup uncertainty, 5% OCV | setup met with 14.2 ps (bank 3 write data) | release 1.1, @REL@ |
-| hold at FF | 8 ps uncertainty; flow margins 5 ps (tree, global route) and 8 ps (ECO rounds) | met with 8.0 ps in func and shift | release 1.1, @REL@ |
-| clock tree | designed tree, SRAM clocks about 70 ps early | skew @SKEW@ ps; port-register skew at most @PORTSKEW@ ps against 45.2 ps; clock-pin slew @SLEW@ ps at TT against 60 ps; SRAM lead 67.6 to 77.5 ps at FF after the tree | release 1.1, @REL@; cts stage |
-| configuration clock | 4.069 ns, 120 ps uncertainty | setup and hold met | release 1.1, @REL@ |
-| throughput | 72 segments per sample | 72 (`FIGURE segments_per_sample`, 36 at 16 lanes) | release 1.1, @REL@ |
-| port budgets | 400, 450/410, 360, 1800/1600 ps | signoff sdc, constrained and clocks pass | release 1.1, @REL@ |
-| modes | func and 10 ns shift | both timed at SS, TT and FF, setup and hold met in each | release 1.1, @REL@ |
-| scan | 16 chains | 16 chains of 678 to 679 flops ordered by clock branch, 2 lockup latches; scan shift simulation passes on the final database | release 1.1, @REL@ |
-| routing | no overflow, M1 to M7 for signals | 0 overflow at global route, 0 router markers after the detailed route and both ECO routes; signoff routing passes | release 1.1, @REL@ |
-| RTL against layout | register-by-register comparison | @RTL@ | release 1.1, @REL@ |
-| DRC and LVS | no class of error beyond a stock block's | @DRCROW@ | release 1.1, @REL@ |
-| electrical | Liberty and SDC limits, a buffer at each port | @ELEC@ | release 1.1, @REL@ |
-| outline | 2:1, 53% utilization at RTL freeze; die area 51,441.0 to 51,441.3 um2 | 314.28 x 157.14 um core; 52.2% utilization; die 51,441.2 um2 (goal met) | release 1.1, @REL@ |
-| SLVT share | at most 35% of cells | @SLVT@ | release 1.1, @REL@ |
-| power | on the workload run | 23.91 mW at TT (9.35 mW in the SRAMs, 5.36 mW in the clock network, 0.27 mW in the hold buffers), against 24.32 mW in release 1.0 | release 1.1, @REL@ |
-| static IR drop | 3% per rail | @IRROW@ | release 1.1, @REL@ |
-| coverage | 90% of lines and branches | @COV@ | release 1.1, @REL@ |
-| hold buffers (release 1.1) | at most 3,500 over all rounds | **missed**: 3,524 (2,494 tree, 238 global route, 577 and 9 in the ECO rounds, 206 in the input-port guard), against 7,067 in release 1.0 | release 1.1, @REL@ |
-| placed cells (release 1.1) | at most 82,000 after the ECO rounds | 81,528, against 85,331 | release 1.1, @REL@ |
-| cells | about 50,000 placed (plan) | 81,528 placed after the ECO rounds, 75,159 after synthesis | release 1.1, @REL@ |
+| compute clock at SS, 0.63 V, 100 C | 0.9042 ns, 27 ps setup uncertainty, 5% OCV | setup met with 14.2 ps (bank 3 write data) | release 1.1, 8408f38 |
+| hold at FF | 8 ps uncertainty; flow margins 5 ps (tree, global route) and 8 ps (ECO rounds) | met with 8.0 ps in func and shift | release 1.1, 8408f38 |
+| clock tree | designed tree, SRAM clocks about 70 ps early | skew @SKEW@ ps; port-register skew at most @PORTSKEW@ ps against 45.2 ps; clock-pin slew @SLEW@ ps at TT against 60 ps; SRAM lead 67.6 to 77.5 ps at FF after the tree | release 1.1, 8408f38; cts stage |
+| configuration clock | 4.069 ns, 120 ps uncertainty | setup and hold met | release 1.1, 8408f38 |
+| throughput | 72 segments per sample | 72 (`FIGURE segments_per_sample`, 36 at 16 lanes) | release 1.1, 8408f38 |
+| port budgets | 400, 450/410, 360, 1800/1600 ps | signoff sdc, constrained and clocks pass | release 1.1, 8408f38 |
+| modes | func and 10 ns shift | both timed at SS, TT and FF, setup and hold met in each | release 1.1, 8408f38 |
+| scan | 16 chains | 16 chains of 678 to 679 flops ordered by clock branch, 2 lockup latches; scan shift simulation passes on the final database | release 1.1, 8408f38 |
+| routing | no overflow, M1 to M7 for signals | 0 overflow at global route, 0 router markers after the detailed route and both ECO routes; signoff routing passes | release 1.1, 8408f38 |
+| RTL against layout | register-by-register comparison | @RTL@ | release 1.1, 8408f38 |
+| DRC and LVS | no class of error beyond a stock block's | @DRCROW@ | release 1.1, 8408f38 |
+| electrical | Liberty and SDC limits, a buffer at each port | @ELEC@ | release 1.1, 8408f38 |
+| outline | 2:1, 53% utilization at RTL freeze; die area 51,441.0 to 51,441.3 um2 | 314.28 x 157.14 um core; 52.2% utilization; die 51,441.2 um2 (goal met) | release 1.1, 8408f38 |
+| SLVT share | at most 35% of cells | @SLVT@ | release 1.1, 8408f38 |
+| power | on the workload run | 23.91 mW at TT (9.35 mW in the SRAMs, 5.36 mW in the clock network, 0.27 mW in the hold buffers), against 24.32 mW in release 1.0 | release 1.1, 8408f38 |
+| static IR drop | 3% per rail | @IRROW@ | release 1.1, 8408f38 |
+| coverage | 90% of lines and branches | @COV@ | release 1.1, 8408f38 |
+| hold buffers (release 1.1) | at most 3,500 over all rounds | **missed**: 3,524 (2,494 tree, 238 global route, 577 and 9 in the ECO rounds, 206 in the input-port guard), against 7,067 in release 1.0 | release 1.1, 8408f38 |
+| placed cells (release 1.1) | at most 82,000 after the ECO rounds | 81,528, against 85,331 | release 1.1, 8408f38 |
+| cells | about 50,000 placed (plan) | 81,528 placed after the ECO rounds, 75,159 after synthesis | release 1.1, 8408f38 |
 
 Details of each run are in [runs/](runs/runs.rst).
 
