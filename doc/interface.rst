@@ -286,19 +286,19 @@ Supplies and routing over the block
      - straps
      - landing rows, y (um)
      - feed points
-     - static drop at the typical corner (sixth pass)
+     - static drop at the typical corner (release 1.1 sign-off run; sixth pass in brackets)
    * - ``VDD``
      - 29
      - 15.0, 47.4, 79.8, 112.2, 144.6
      - 145
-     - 1.11% (7.75 mV)
+     - 0.87% (6.09 mV) (1.11%)
    * - ``VSS``
      - 28
      - 15.0, 47.4, 79.8, 112.2, 144.6
      - 140
-     - 2.20% (15.4 mV)
+     - 1.95% (13.7 mV) (2.20%)
 
-Both worst points lie at the west edge, about 50.5 um above the south edge. The parent's own drop up to the landings adds to these figures, and the two levels share the 3% of the specification. The abstract obstructs M1 to M9 and the via layers V1 to V8 over the whole die and leaves V9 and Pad open, so the parent routes over the block on Pad only and lands its grid on the supply pins through V9.
+Both worst points lie at the west edge, about 50.5 to 51.8 um above the south edge, at hold buffers of the pass-through inputs. The parent's own drop up to the landings adds to these figures, and the two levels share the 3% of the specification. The abstract obstructs M1 to M9 and the via layers V1 to V8 over the whole die and leaves V9 and Pad open, so the parent routes over the block on Pad only and lands its grid on the supply pins through V9.
 
 Clocks
 ~~~~~~
@@ -426,7 +426,7 @@ In the ``shift`` mode both clocks run at 10 ns, and every port has 4 ns (40%) in
 Power and estimates
 ~~~~~~~~~~~~~~~~~~~
 
-The block draws 24.32 mW at the typical corner in the sign-off run of the sixth pass, of which 9.35 mW is in the SRAMs and 5.71 mW in the clock network (24.66 mW in full-5). The activity is that of the testbench's ``workload`` run on the final netlist in the ``func`` mode at the full rate of both clocks, with samples every 72 cycles through several windows and sweeps and single pass-through beats between idle cycles. It gives the activity of all 285,695 pins. The run has no cell delays, so glitch power is left out. Parasitics are extracted from the routed block.
+The block draws 23.91 mW at the typical corner in the release 1.1 sign-off run, of which 9.35 mW is in the SRAMs, 5.36 mW in the clock network and 0.27 mW in the 3,524 hold buffers (``make power-shares``). Release 1.0 drew 24.32 mW, 5.71 mW of it in the clock network. The activity is that of the testbench's ``workload`` run on the final netlist in the ``func`` mode at the full rate of both clocks, with samples every 72 cycles through several windows and sweeps and single pass-through beats between idle cycles. It gives the activity of all 285,695 pins. The run has no cell delays, so glitch power is left out. Parasitics are extracted from the routed block.
 
 Both SRAM views exist at the typical corner only. Their timing at SS and FF is that view with a 10% derate, and their power adds the specification's 2.0 mW for the coefficient SRAM and 0.6 mW per bank to the view's clock and leakage power. These figures therefore rest on the typical-only views and are estimates:
 

@@ -7,7 +7,7 @@ Release 1.1 changes the clock tree, the scan order and the hand-off views of rel
 Summary
 -------
 
-The release build is one clean clone with an empty build folder, under ``env -i`` with an empty HOME and the locked limits beside the clone (section Release build). Its ``make signoff`` and ``signoff run signoff/ssbs.toml --release`` on the same database @VERDICT@. Release 1.0's figures are from its release run (commit 7e83910), which equals the sixth pass.
+The release build is one clean clone with an empty build folder, under ``env -i`` with an empty HOME and the locked limits beside the clone (section Release build). Its ``make signoff`` and ``signoff run signoff/ssbs.toml --release`` on the same database both end SIGNOFF PASS (a first ``--release`` run lost its routing check to memory, as section DRC draws states, and was run again). Release 1.0's figures are from its release run (commit 7e83910), which equals the sixth pass.
 
 .. code-block:: text
 
@@ -22,8 +22,8 @@ The release build is one clean clone with an empty build folder, under ``env -i`
    hold at FF and in shift (sign-off)       +6.1 ps            +8.0 ps              met, 8 ps uncertainty
    cell area                                11,669 um2         11,388 um2
    utilization                              52.8%              52.2%
-   clock skew / port-register skew         58.7 / 19.6 ps     @SKEW@ / @PORTSKEW@ ps   port skew at most 45.2 ps
-   static IR drop VDD / VSS                 1.11% / 2.20%      @IR@        3% per rail
+   clock skew / port-register skew         58.7 / 19.6 ps     75.8 / 28.6 ps   port skew at most 45.2 ps
+   static IR drop VDD / VSS                 1.11% / 2.20%      0.87% / 1.95%        3% per rail
 
 Release 1.0's hold-buffer share of power was not measured: its databases are not on this machine, and a rebuild of its base build past the tree was killed for memory when it ran beside this build's second ECO round. At release 1.1's 0.078 uW per hold buffer, 7,067 buffers would draw about 0.55 mW (an estimate, not a measurement). The clock network's 5.71 mW is the clock group of release 1.0's sign-off run.
 
@@ -289,7 +289,18 @@ Both pass-through stages stay at the west, as in release 1.0 (R1-1): stage 1 reg
 DRC draws
 ---------
 
-@DRC@
+``make drc-draws`` could not run beside the sign-off runs without a race on the stage stamps, so the same commands ran directly: ``signoff run --only drc --seed N -j 3 --out build/signoff/drc-seedN`` for seeds 1 to 4, under ``nice``, beside the release run. Seeds 3 and 4 were stopped unfinished: the first ``--release`` run's routing check had been killed for memory (openroad exited with -9) while all four draws, CI and ``make signoff`` ran beside it, and the release run was started again with two draws. ``flow/drc_windows.py`` then counted the windows:
+
+.. code-block:: text
+
+   die 318.60 x 161.46 um, 32 x 17 = 544 windows
+   full: pass, 109 windows (109 not drawn before), 0 violations, 36790 stock markers
+   drc-seed1: pass, 109 windows (69 not drawn before), 0 violations, 33991 stock markers
+   drc-seed2: pass, 109 windows (40 not drawn before), 0 violations, 36475 stock markers
+   release2: pass, 109 windows (0 not drawn before), 0 violations, 36790 stock markers
+   windows covered together: 218 of 544
+
+Every draw passed with 0 markers in the judged rules. The release run draws the same windows as the ``make signoff`` run (same seed). Three distinct draws covered 218 of the 544 windows. The other 326 were not checked on the release 1.1 GDS. The issue's rule (draw until four draws in a row add fewer than five windows) was not reached: the last draw still added 40.
 
 What failed or went unchecked
 -----------------------------
@@ -298,5 +309,8 @@ What failed or went unchecked
 - The check skew of neighbouring lanes within a group is 21 to 23 ps at FF, not near 8 ps. The nominal skew fell to 5.6 to 6.8 ps; the rest is OCV on about 80 ps of gate and leaf tree on each side below the group buffer. Register groups other than the lanes (``clk_center``, quadrant and tap pairs) were not given shared branches.
 - The lane shifts at the group boundaries (7 to 8 and 15 to 16) and two within a group (10 to 11, 20 to 21) still need hold buffers (-1.3 to -4.1 ps at FF without them).
 - Release 1.0's hold-buffer power share was not measured (section Summary).
+- Sign-off's clock skew over all corners is 75.8 ps, above the plan's 60 ps and release 1.0's 58.7 ps (the tree stage's SS figure is 54.9 ps); its cause was not traced.
 - The global-route round and the second ECO round were not traced by ``make hold-trace``.
 - The ECO routes reroute untouched input port nets; the port guard covers the largest loss seen (8.8 ps), not a bound.
+- DRC has run on 218 of the 544 windows of the release 1.1 GDS (section DRC draws).
+- Release 1.0's base build was not finished past the tree, so no release 1.0 power breakdown by instance exists.

@@ -343,6 +343,6 @@ One row per flow run that decided something. Slack is setup at SS (0.63 V, 100 C
      - 0
      - +8.0 (final), +7.968 (sign-off); 3,524 hold buffers
      - 0
-     - 0 router markers; @DRCRUNS@
+     - 0 router markers; drc 0 on 218 of 544 windows over three draws
      - 11,388 (sign-off's cell area)
      - release_1_1.rst

@@ -16,21 +16,21 @@ Figures from the release 1.1 sign-off run (`make signoff`, commit 8408f38) unles
 |---|---|---|---|
 | compute clock at SS, 0.63 V, 100 C | 0.9042 ns, 27 ps setup uncertainty, 5% OCV | setup met with 14.2 ps (bank 3 write data) | release 1.1, 8408f38 |
 | hold at FF | 8 ps uncertainty; flow margins 5 ps (tree, global route) and 8 ps (ECO rounds) | met with 8.0 ps in func and shift | release 1.1, 8408f38 |
-| clock tree | designed tree, SRAM clocks about 70 ps early | skew @SKEW@ ps; port-register skew at most @PORTSKEW@ ps against 45.2 ps; clock-pin slew @SLEW@ ps at TT against 60 ps; SRAM lead 67.6 to 77.5 ps at FF after the tree | release 1.1, 8408f38; cts stage |
+| clock tree | designed tree, SRAM clocks about 70 ps early | skew 75.8 ps; port-register skew at most 28.6 ps against 45.2 ps; clock-pin slew 47.3 ps at TT against 60 ps; SRAM lead 67.6 to 77.5 ps at FF after the tree | release 1.1, 8408f38; cts stage |
 | configuration clock | 4.069 ns, 120 ps uncertainty | setup and hold met | release 1.1, 8408f38 |
 | throughput | 72 segments per sample | 72 (`FIGURE segments_per_sample`, 36 at 16 lanes) | release 1.1, 8408f38 |
 | port budgets | 400, 450/410, 360, 1800/1600 ps | signoff sdc, constrained and clocks pass | release 1.1, 8408f38 |
 | modes | func and 10 ns shift | both timed at SS, TT and FF, setup and hold met in each | release 1.1, 8408f38 |
 | scan | 16 chains | 16 chains of 678 to 679 flops ordered by clock branch, 2 lockup latches; scan shift simulation passes on the final database | release 1.1, 8408f38 |
 | routing | no overflow, M1 to M7 for signals | 0 overflow at global route, 0 router markers after the detailed route and both ECO routes; signoff routing passes | release 1.1, 8408f38 |
-| RTL against layout | register-by-register comparison | @RTL@ | release 1.1, 8408f38 |
-| DRC and LVS | no class of error beyond a stock block's | @DRCROW@ | release 1.1, 8408f38 |
-| electrical | Liberty and SDC limits, a buffer at each port | @ELEC@ | release 1.1, 8408f38 |
+| RTL against layout | register-by-register comparison | rtl passes (919 of 34,427 points by random runs); equiv and gatesim pass | release 1.1, 8408f38 |
+| DRC and LVS | no class of error beyond a stock block's | drc passes on 109 of 544 windows, and on two more draws, 218 windows together (runs/release_1_1.rst); lvs passes | release 1.1, 8408f38 |
+| electrical | Liberty and SDC limits, a buffer at each port | 0 slew or capacitance misses, 0 unbuffered ports | release 1.1, 8408f38 |
 | outline | 2:1, 53% utilization at RTL freeze; die area 51,441.0 to 51,441.3 um2 | 314.28 x 157.14 um core; 52.2% utilization; die 51,441.2 um2 (goal met) | release 1.1, 8408f38 |
-| SLVT share | at most 35% of cells | @SLVT@ | release 1.1, 8408f38 |
+| SLVT share | at most 35% of cells | 7.1% (5,809 of 81,528) | release 1.1, 8408f38 |
 | power | on the workload run | 23.91 mW at TT (9.35 mW in the SRAMs, 5.36 mW in the clock network, 0.27 mW in the hold buffers), against 24.32 mW in release 1.0 | release 1.1, 8408f38 |
-| static IR drop | 3% per rail | @IRROW@ | release 1.1, 8408f38 |
-| coverage | 90% of lines and branches | @COV@ | release 1.1, 8408f38 |
+| static IR drop | 3% per rail | VDD 0.87% (6.09 mV), VSS 1.95% (13.7 mV), against 1.11% and 2.20% in release 1.0 | release 1.1, 8408f38 |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches (`signoff` coverage) | release 1.1, 8408f38 |
 | hold buffers (release 1.1) | at most 3,500 over all rounds | **missed**: 3,524 (2,494 tree, 238 global route, 577 and 9 in the ECO rounds, 206 in the input-port guard), against 7,067 in release 1.0 | release 1.1, 8408f38 |
 | placed cells (release 1.1) | at most 82,000 after the ECO rounds | 81,528, against 85,331 | release 1.1, 8408f38 |
 | cells | about 50,000 placed (plan) | 81,528 placed after the ECO rounds, 75,159 after synthesis | release 1.1, 8408f38 |
@@ -63,9 +63,10 @@ Open or not run:
 - The hold-buffer cap is missed by 24 (3,524 against 3,500); the input-port guard's 206 buffers are what the cap does not hold.
 - Neighbouring lanes within a group have 21 to 23 ps of check skew at FF, not the 8 ps of the model; register groups other than the lanes were not given shared branches.
 - Release 1.0's hold-buffer power share was not measured; its databases are not on this machine.
-- @DRCOPEN@
+- Sign-off's clock skew over all corners is 75.8 ps, against 58.7 ps in release 1.0 and the plan's 60 ps (Plan, section Clock tree). The tree stage's own figure at SS is 54.9 ps. The spread comes from the branches settled up to half a pad from the target, and the lane shift gates left unpadded; the skew was not traced further.
+- DRC has run on 218 of the die's 544 windows over three draws of the release 1.1 GDS. The other 326 windows have not been checked.
 - The SRAM views are typical only, so power, IR drop and timing at the SRAM pins are estimates.
-- @RTLOPEN@
+- The register-by-register comparison with the RTL rests on random runs for 919 of 34,427 points.
 - Four surviving mutants are argued equivalent at the ports and not proved (runs/mutants.rst).
 
 ## State of the flow
