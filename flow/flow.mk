@@ -132,3 +132,23 @@ gds: $(FLOW_BUILD)/final/$(DESIGN_TOP).gds
 
 flow-clean:
 	rm -rf $(addprefix $(FLOW_BUILD)/,$(FLOW_STAGES) gds)
+
+# STAGE DIGESTS
+# make stage-digests writes digest.txt beside each stage database that the build holds, and rewrites it when
+# the database is newer (flow/stage_digest.py). make digest-compare OTHER=<other build>/ssbs compares this
+# build with another, stage by stage, and fails on any stage that differs or that either build lacks
+# (flow/digest_compare.py). DIGEST_STAGES narrows the list.
+DIGEST_STAGES ?= $(FLOW_STAGES)
+.PHONY: stage-digests digest-compare
+stage-digests:
+	@for stage in $(filter-out synth,$(DIGEST_STAGES)); do \
+	  db=$(FLOW_BUILD)/$$stage/$(DESIGN_TOP).odb; digest=$(FLOW_BUILD)/$$stage/digest.txt; \
+	  test -f $$db || continue; \
+	  test -f $$digest -a ! $$db -nt $$digest -a ! flow/stage_digest.py -nt $$digest && continue; \
+	  echo "stage-digests: $$stage"; \
+	  openroad -python -no_splash -exit flow/stage_digest.py $$db $$digest > /dev/null || { rm -f $$digest; exit 1; }; \
+	done
+
+digest-compare:
+	@test -n "$(OTHER)" || { echo "digest-compare: name the other build, OTHER=<build>/ssbs"; exit 1; }
+	DESIGN_TOP=$(DESIGN_TOP) $(PYTHON) flow/digest_compare.py $(FLOW_BUILD) $(OTHER) $(DIGEST_STAGES)

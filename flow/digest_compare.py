@@ -1,0 +1,91 @@
+"""Compare two builds stage by stage, from the digests that flow/stage_digest.py wrote.
+
+    python3 flow/digest_compare.py BUILD_A BUILD_B STAGE...
+
+BUILD_A and BUILD_B are flow build folders (build/ssbs). For each stage, in the order given, the digest
+files and the stage reports are compared. The synthesis stage has no database: its netlist is compared.
+A report's runtime line is left out of the comparison, and nothing else. A stage that either build lacks, or
+whose digest is missing or cannot be read, fails the comparison, as does any part that differs. Exit status
+0 only when every stage given is equal in both builds.
+"""
+import hashlib
+import os
+import sys
+
+PARTS = ("database", "instances", "connectivity", "wires", "guides", "supply wires", "pins")
+
+
+def read_digest(path):
+    parts = {}
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3 or fields[0] not in PARTS or not fields[1].isdigit() or len(fields[2]) != 64:
+                raise ValueError(f"{path}:{number}: cannot read '{line.rstrip()}'")
+            parts[fields[0]] = (int(fields[1]), fields[2])
+    missing = [p for p in PARTS if p not in parts]
+    if missing:
+        raise ValueError(f"{path}: no line for {', '.join(missing)}")
+    return parts
+
+
+def report_lines(path):
+    if not os.path.exists(path):
+        return None
+    with open(path) as file:
+        return [line for line in file if not line.startswith("runtime ")]
+
+
+def netlist_sha(path):
+    with open(path, "rb") as file:
+        return hashlib.sha256(file.read()).hexdigest()
+
+
+def compare_stage(build_a, build_b, stage, top):
+    """Returns a list of findings; empty when the stage is equal."""
+    if stage == "synth":
+        paths = [os.path.join(b, "synth", f"{top}.v") for b in (build_a, build_b)]
+        missing = [p for p in paths if not os.path.exists(p)]
+        if missing:
+            return [f"missing {p}" for p in missing]
+        return [] if netlist_sha(paths[0]) == netlist_sha(paths[1]) else ["netlist differs"]
+    findings = []
+    digests = []
+    for build in (build_a, build_b):
+        path = os.path.join(build, stage, "digest.txt")
+        try:
+            digests.append(read_digest(path))
+        except (OSError, ValueError) as error:
+            findings.append(str(error))
+    if len(digests) == 2:
+        for part in PARTS:
+            (count_a, sha_a), (count_b, sha_b) = digests[0][part], digests[1][part]
+            if sha_a != sha_b:
+                findings.append(f"{part} differ ({count_a} against {count_b})")
+    reports = [report_lines(os.path.join(b, stage, "report.txt")) for b in (build_a, build_b)]
+    if (reports[0] is None) != (reports[1] is None):
+        findings.append("report.txt in one build only")
+    elif reports[0] is not None and reports[0] != reports[1]:
+        changed = [f"'{a.strip()}' against '{b.strip()}'" for a, b in zip(*reports) if a != b]
+        findings.append("report differs: " + (changed[0] if changed else "in length"))
+    return findings
+
+
+def main(argv):
+    if len(argv) < 4:
+        sys.exit(__doc__)
+    build_a, build_b, stages = argv[1], argv[2], argv[3:]
+    top = os.environ.get("DESIGN_TOP", "ssbs")
+    failed = 0
+    for stage in stages:
+        findings = compare_stage(build_a, build_b, stage, top)
+        print(f"{stage:14s} {'equal' if not findings else 'DIFFERS'}")
+        for finding in findings:
+            print(f"{'':14s} {finding}")
+        failed += bool(findings)
+    print(f"{len(stages) - failed} of {len(stages)} stages equal")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
