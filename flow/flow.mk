@@ -11,6 +11,11 @@ FUNC_SDC := constraints/func.sdc
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
 export FLOW_HOME DESIGN_TOP RTL_FILES CLOCK_PERIOD_PS
+
+# A detailed-routing session takes up to 28 GB at eight threads. Builds on one machine take turns at them
+# through a lock file, so that two builds side by side do not run out of memory. ROUTE_LOCK= routes without it.
+ROUTE_LOCK ?= /tmp/ssbs-route.lock
+route_turn = $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK))
 export BUILD_DIR := $(FLOW_BUILD)
 export SDC_FILE := $(FUNC_SDC)
 
@@ -41,7 +46,8 @@ $(FLOW_BUILD)/$(1)/inputs.sha256: $(2) flow/common.tcl flow/$(1).tcl $(3) $(SDC_
 	$$(stamp)
 
 $(FLOW_BUILD)/$(1)/$(DESIGN_TOP).odb: $(FLOW_BUILD)/$(1)/inputs.sha256
-	STAGE_DIR=$$(@D) openroad -exit -no_splash -threads 8 -log $$(@D)/log.txt flow/$(1).tcl > /dev/null
+	STAGE_DIR=$$(@D) $(if $(filter route_detail,$(1)),$$(route_turn)) openroad -exit -no_splash -threads 8 \
+	  -log $$(@D)/log.txt flow/$(1).tcl > /dev/null
 
 $(1): $(FLOW_BUILD)/$(1)/$(DESIGN_TOP).odb
 endef
@@ -76,9 +82,9 @@ $(FLOW_BUILD)/eco_route/inputs.sha256: $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb flow/
 
 $(FLOW_BUILD)/eco_route/$(DESIGN_TOP).odb: $(FLOW_BUILD)/eco_route/inputs.sha256
 	rm -f $(@D)/access_error.txt $(@D)/full.log
-	STAGE_DIR=$(@D) openroad -exit -no_splash -threads 12 -log $(@D)/log.txt flow/eco_route.tcl > /dev/null || \
-	  { test -s $(@D)/access_error.txt && ECO_ROUTE=full STAGE_DIR=$(@D) openroad -exit -no_splash -threads 12 \
-	    -log $(@D)/full.log flow/eco_route.tcl > /dev/null; }
+	STAGE_DIR=$(@D) $(route_turn) openroad -exit -no_splash -threads 12 -log $(@D)/log.txt flow/eco_route.tcl \
+	  > /dev/null || { test -s $(@D)/access_error.txt && ECO_ROUTE=full STAGE_DIR=$(@D) $(route_turn) openroad -exit \
+	  -no_splash -threads 12 -log $(@D)/full.log flow/eco_route.tcl > /dev/null; }
 
 eco_route: $(FLOW_BUILD)/eco_route/$(DESIGN_TOP).odb
 
@@ -112,9 +118,9 @@ $(FLOW_BUILD)/eco2_route/$(DESIGN_TOP).odb: $(FLOW_BUILD)/eco2_route/inputs.sha2
 	rm -f $(@D)/access_error.txt $(@D)/full.log
 	sed 's/^load_stage eco$$/load_stage eco2/' flow/eco_route.tcl > $(@D)/eco_route.tcl
 	grep -q '^load_stage eco2$$' $(@D)/eco_route.tcl
-	STAGE_DIR=$(@D) openroad -exit -no_splash -threads 12 -log $(@D)/log.txt $(@D)/eco_route.tcl > /dev/null || \
-	  { test -s $(@D)/access_error.txt && ECO_ROUTE=full STAGE_DIR=$(@D) openroad -exit -no_splash -threads 12 \
-	    -log $(@D)/full.log $(@D)/eco_route.tcl > /dev/null; }
+	STAGE_DIR=$(@D) $(route_turn) openroad -exit -no_splash -threads 12 -log $(@D)/log.txt $(@D)/eco_route.tcl \
+	  > /dev/null || { test -s $(@D)/access_error.txt && ECO_ROUTE=full STAGE_DIR=$(@D) $(route_turn) openroad -exit \
+	  -no_splash -threads 12 -log $(@D)/full.log $(@D)/eco_route.tcl > /dev/null; }
 
 eco2_route: $(FLOW_BUILD)/eco2_route/$(DESIGN_TOP).odb
 $(eval $(call physical_stage,final,$(FLOW_BUILD)/eco2_route/$(DESIGN_TOP).odb))
