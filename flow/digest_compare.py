@@ -3,7 +3,10 @@
     python3 flow/digest_compare.py BUILD_A BUILD_B STAGE...
 
 BUILD_A and BUILD_B are flow build folders (build/ssbs). For each stage, in the order given, the digest
-files and the stage reports are compared. The synthesis stage has no database: its netlist is compared.
+files and the stage reports are compared. A stage is equal when every part of its digest but the file's
+own hash is equal, and its reports are; a database file that differs is printed as a note, since the file
+also holds the order in which the tool created its objects (flow/stage_digest.py lists the parts). The
+synthesis stage has no database: its netlist is compared.
 A report's runtime line is left out of the comparison, and nothing else. A stage that either build lacks, or
 whose digest is missing or cannot be read, fails the comparison, as does any part that differs. Exit status
 0 only when every stage given is equal in both builds.
@@ -12,7 +15,7 @@ import hashlib
 import os
 import sys
 
-PARTS = ("database", "instances", "connectivity", "wires", "guides", "supply wires", "pins")
+PARTS = ("database", "instances", "connectivity", "wires", "guides", "supply wires", "pins", "access points")
 
 
 def read_digest(path):
@@ -47,8 +50,8 @@ def compare_stage(build_a, build_b, stage, top):
         paths = [os.path.join(b, "synth", f"{top}.v") for b in (build_a, build_b)]
         missing = [p for p in paths if not os.path.exists(p)]
         if missing:
-            return [f"missing {p}" for p in missing]
-        return [] if netlist_sha(paths[0]) == netlist_sha(paths[1]) else ["netlist differs"]
+            return [f"missing {p}" for p in missing], []
+        return ([] if netlist_sha(paths[0]) == netlist_sha(paths[1]) else ["netlist differs"]), []
     findings = []
     digests = []
     for build in (build_a, build_b):
@@ -57,10 +60,15 @@ def compare_stage(build_a, build_b, stage, top):
             digests.append(read_digest(path))
         except (OSError, ValueError) as error:
             findings.append(str(error))
+    notes = []
     if len(digests) == 2:
         for part in PARTS:
             (count_a, sha_a), (count_b, sha_b) = digests[0][part], digests[1][part]
-            if sha_a != sha_b:
+            if sha_a == sha_b:
+                continue
+            if part == "database":
+                notes.append("database files differ in their bytes (object order; see flow/stage_digest.py)")
+            else:
                 findings.append(f"{part} differ ({count_a} against {count_b})")
     reports = [report_lines(os.path.join(b, stage, "report.txt")) for b in (build_a, build_b)]
     if (reports[0] is None) != (reports[1] is None):
@@ -68,7 +76,7 @@ def compare_stage(build_a, build_b, stage, top):
     elif reports[0] is not None and reports[0] != reports[1]:
         changed = [f"'{a.strip()}' against '{b.strip()}'" for a, b in zip(*reports) if a != b]
         findings.append("report differs: " + (changed[0] if changed else "in length"))
-    return findings
+    return findings, notes
 
 
 def main(argv):
@@ -78,10 +86,10 @@ def main(argv):
     top = os.environ.get("DESIGN_TOP", "ssbs")
     failed = 0
     for stage in stages:
-        findings = compare_stage(build_a, build_b, stage, top)
+        findings, notes = compare_stage(build_a, build_b, stage, top)
         print(f"{stage:14s} {'equal' if not findings else 'DIFFERS'}")
-        for finding in findings:
-            print(f"{'':14s} {finding}")
+        for line in findings + notes:
+            print(f"{'':14s} {line}")
         failed += bool(findings)
     print(f"{len(stages) - failed} of {len(stages)} stages equal")
     return 1 if failed else 0

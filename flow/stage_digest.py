@@ -6,8 +6,9 @@
 # database's own order, so that a change of order counts as a change. The parts are the instances (name,
 # master, origin, orientation, placement status), the connectivity (each net's name, signal type and pins),
 # the signal wires (each net's raw wire encoding, as the router stored it), the global-route guides, the
-# supply wires and the block pins. The first line is the SHA-256 of the database file itself.
-# flow/digest_compare.py compares two such files.
+# supply wires, the block pins and the pins' preferred access points (place relative to the cell, and
+# layer). The first line is the SHA-256 of the database file itself, which also holds the order in which
+# the tool created its objects. flow/digest_compare.py compares two such files.
 import hashlib
 import sys
 
@@ -37,11 +38,15 @@ class Part:
         self.count += 1
 
 
-instances, nets, wires, guides, supplies, pins = (Part() for _ in range(6))
+instances, nets, wires, guides, supplies, pins, access = (Part() for _ in range(7))
 
 for inst in block.getInsts():
     x, y = inst.getLocation()
     instances.add(inst.getName(), inst.getMaster().getName(), x, y, inst.getOrient(), inst.getPlacementStatus())
+    for iterm in inst.getITerms():
+        for point in iterm.getPrefAccessPoints():
+            ap_x, ap_y = point.getPoint()
+            access.add(inst.getName(), iterm.getMTerm().getName(), ap_x, ap_y, point.getLayer().getName())
 
 for net in block.getNets():
     name = net.getName()
@@ -69,6 +74,6 @@ for bterm in block.getBTerms():
 with open(out_path, "w") as out:
     out.write(f"database\t1\t{file_sha}\n")
     for label, part in (("instances", instances), ("connectivity", nets), ("wires", wires), ("guides", guides),
-                        ("supply wires", supplies), ("pins", pins)):
+                        ("supply wires", supplies), ("pins", pins), ("access points", access)):
         out.write(f"{label}\t{part.count}\t{part.hash.hexdigest()}\n")
 print(open(out_path).read(), end="")
