@@ -3,7 +3,8 @@
     python3 flow/digest_compare.py BUILD_A BUILD_B STAGE...
 
 BUILD_A and BUILD_B are flow build folders (build/ssbs). For each stage, in the order given, the digest
-files and the stage reports are compared. A stage is equal when every part of its digest but the file's
+files and the stage reports are compared, once the stage's list of input hashes (inputs.sha256, which
+flow/flow.mk writes) is found equal in both. A stage is equal when every part of its digest but the file's
 own hash is equal, and its reports are; a database file that differs is printed as a note, since the file
 also holds the order in which the tool created its objects (flow/stage_digest.py lists the parts). The
 synthesis stage has no database: its netlist is compared.
@@ -44,8 +45,21 @@ def netlist_sha(path):
         return hashlib.sha256(file.read()).hexdigest()
 
 
+def stage_inputs(build, stage):
+    path = os.path.join(build, stage, "inputs.sha256")
+    if not os.path.exists(path):
+        return None
+    with open(path) as file:
+        return file.read()
+
+
 def compare_stage(build_a, build_b, stage, top):
-    """Returns a list of findings; empty when the stage is equal."""
+    """Returns the findings, empty when the stage is equal, and the notes."""
+    inputs = [stage_inputs(b, stage) for b in (build_a, build_b)]
+    if None in inputs:
+        return [f"no list of stage inputs in {b}/{stage}" for b, i in zip((build_a, build_b), inputs) if i is None], []
+    if inputs[0] != inputs[1]:
+        return ["the builds ran this stage from different inputs (inputs.sha256)"], []
     if stage == "synth":
         paths = [os.path.join(b, "synth", f"{top}.v") for b in (build_a, build_b)]
         missing = [p for p in paths if not os.path.exists(p)]

@@ -15,8 +15,8 @@ work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 mkdir -p "$work/same/$stage" "$work/moved/$stage"
 cp "$db" "$work/same/$stage/$top.odb"
-cp "$build/$stage/report.txt" "$work/same/$stage/"
-cp "$build/$stage/report.txt" "$work/moved/$stage/"
+cp "$build/$stage/report.txt" "$build/$stage/inputs.sha256" "$work/same/$stage/"
+cp "$build/$stage/report.txt" "$build/$stage/inputs.sha256" "$work/moved/$stage/"
 cat > "$work/move.tcl" <<TCL
 read_db $db
 set block [ord::get_db_block]
