@@ -4,7 +4,7 @@ SIGNOFF_OUT ?= build/signoff
 
 .PHONY: all bench bench16 unit cases model-check ci signoff-function signoff-early floorplan-check scan-shift reset-xcheck \
   slvt-check signoff signoff-full layout-check eco-wires drc-draws region-density unit-cells pin-table \
-  boundary-report hold-trace power-shares
+  boundary-report hold-trace power-shares hold-loss
 
 all: bench
 
@@ -62,6 +62,28 @@ region-density: route_global
 eco-wires: eco_route
 	openroad -python -no_splash -exit flow/wire_diff.py build/ssbs/eco/renamed.odb build/ssbs/eco_route/ssbs.odb \
 	  build/ssbs/eco/touched.txt | tee build/ssbs/eco_route/wires.txt
+
+# Hold that an ECO round's route took from the endpoints below the margin afterwards: LOSS_ROUND=eco2 (the
+# second round, timed after the final stage's extraction) or LOSS_ROUND=eco (the first, timed after the
+# second round's extraction). One FF session for each side (flow/hold_loss.tcl), joined by flow/hold_loss.py.
+LOSS_ROUND ?= eco2
+LOSS_MARGIN ?= 8.0
+LOSS_DIR = $(FLOW_BUILD)/hold_loss
+LOSS_AFTER_DB = $(if $(filter eco,$(LOSS_ROUND)),$(FLOW_BUILD)/eco2/renamed.odb,$(FLOW_BUILD)/final/$(DESIGN_TOP).odb)
+LOSS_AFTER_SPEF = $(if $(filter eco,$(LOSS_ROUND)),$(FLOW_BUILD)/eco2/routed.spef,$(FLOW_BUILD)/final/$(DESIGN_TOP).spef)
+hold-loss:
+	@mkdir -p $(LOSS_DIR)
+	LOSS_DB=$(LOSS_AFTER_DB) LOSS_SPEF=$(LOSS_AFTER_SPEF) LOSS_LIMIT=$(LOSS_MARGIN) \
+	  LOSS_TABLE=$(LOSS_DIR)/$(LOSS_ROUND).after.tsv STAGE_DIR=$(LOSS_DIR) \
+	  openroad -exit -no_splash -threads 4 -log $(LOSS_DIR)/$(LOSS_ROUND).after.log flow/hold_loss.tcl > /dev/null
+	cut -f1 $(LOSS_DIR)/$(LOSS_ROUND).after.tsv > $(LOSS_DIR)/$(LOSS_ROUND).endpoints.txt
+	LOSS_DB=$(FLOW_BUILD)/$(LOSS_ROUND)/$(DESIGN_TOP).odb LOSS_SPEF=$(FLOW_BUILD)/$(LOSS_ROUND)/routed.spef \
+	  LOSS_ENDPOINTS=$(LOSS_DIR)/$(LOSS_ROUND).endpoints.txt LOSS_TABLE=$(LOSS_DIR)/$(LOSS_ROUND).before.tsv \
+	  STAGE_DIR=$(LOSS_DIR) openroad -exit -no_splash -threads 4 -log $(LOSS_DIR)/$(LOSS_ROUND).before.log \
+	  flow/hold_loss.tcl > /dev/null
+	$(PYTHON) flow/hold_loss.py $(LOSS_DIR)/$(LOSS_ROUND).before.tsv $(LOSS_DIR)/$(LOSS_ROUND).after.tsv \
+	  $(FLOW_BUILD)/$(LOSS_ROUND)/routed.spef $(LOSS_AFTER_SPEF) $(FLOW_BUILD)/$(LOSS_ROUND)/touched.txt \
+	  $(LOSS_MARGIN) | tee $(LOSS_DIR)/$(LOSS_ROUND).txt
 
 # INTEGRATION NOTES
 # The pin table is committed as doc/pins.rst. PIN_LEF names another abstract.

@@ -693,7 +693,8 @@ detailed_placement
 foreach inst $tree {
   $inst setPlacementStatus PLACED
 }
-optimize_mirroring
+source flow/mirror_cells.tcl
+mirror_cells
 check_placement -verbose
 check_supplies
 

@@ -5,7 +5,8 @@ set_dont_use $dont_use_cells
 
 # LEGALIZATION
 detailed_placement
-optimize_mirroring
+source flow/mirror_cells.tcl
+mirror_cells
 check_placement -verbose
 
 check_supplies

@@ -712,7 +712,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # LEGALIZATION
 detailed_placement
-optimize_mirroring
+source flow/mirror_cells.tcl
+mirror_cells
 check_placement -verbose
 check_supplies
 

@@ -1,0 +1,72 @@
+# HOLD LOSS OF A ROUTE: one side
+# Times hold at FF on one routed database with its extracted SPEF, and writes each endpoint's slack and the
+# nets on its worst hold path. flow/hold_loss.py joins two such tables (the database that an ECO round
+# repaired on, and the one after that round's route) with the two SPEFs, to show what the route took.
+#
+# LOSS_DB, LOSS_SPEF: the database and its SPEF. LOSS_TABLE: the table written.
+# LOSS_ENDPOINTS: a file of endpoint pins to time, one a line; without it, every endpoint with less than
+# LOSS_LIMIT ps of hold slack is timed.
+#
+# One corner per session: with both loaded, the fast view gets slow delays in places.
+rename read_liberty read_liberty_file
+proc read_liberty {file} {
+  read_liberty_file [string map {_SS_ _FF_} $file]
+}
+
+source flow/common.tcl
+set_thread_count 4
+set ::clock_tree_built 1
+
+foreach name {LOSS_DB LOSS_SPEF LOSS_TABLE} {
+  if {![info exists ::env($name)]} {
+    utl::error FLW 140 "$name is not set"
+  }
+}
+foreach file [list $::env(LOSS_DB) $::env(LOSS_SPEF)] {
+  if {![file readable $file]} {
+    utl::error FLW 141 "$file is missing"
+  }
+}
+
+read_db $::env(LOSS_DB)
+set_layer_parasitics
+read_spef $::env(LOSS_SPEF)
+# As in the final stage: the constraints after the SPEF, so that the port budgets refer to the register
+# picked on the extracted tree.
+read_constraints
+check_constraints
+
+if {[info exists ::env(LOSS_ENDPOINTS)]} {
+  set file [open $::env(LOSS_ENDPOINTS)]
+  set names [lsearch -all -inline -not [split [string trim [read $file]] \n] {}]
+  close $file
+  set ends {}
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      utl::error FLW 142 "endpoint $name is not in $::env(LOSS_DB)"
+    }
+    lappend ends {*}[find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1]
+  }
+} else {
+  set limit [expr {[info exists ::env(LOSS_LIMIT)] ? $::env(LOSS_LIMIT) : 8.0}]
+  set ends [find_timing_paths -path_delay min -slack_max [expr {$limit * 1e-12}] -group_path_count 100000 \
+    -endpoint_path_count 1]
+}
+
+# Endpoint, slack in ps, then the net driven at each stage of the worst path, from the start.
+set out [open $::env(LOSS_TABLE) w]
+foreach end $ends {
+  set nets {}
+  # Each net of the path is taken at its load pin, since a port's pin has no net of its own in OpenSTA.
+  foreach pin [lreverse [[$end path] pins]] {
+    if {[$pin is_driver]} continue
+    lappend nets [get_full_name [$pin net]]
+  }
+  puts $out [join [concat [list [get_full_name [$end pin]] [format %.2f [expr {1e12 * [$end slack]}]]] $nets] \t]
+}
+close $out
+utl::info FLW 143 "[llength $ends] hold endpoints written to $::env(LOSS_TABLE)"
