@@ -166,3 +166,4 @@ ci:
 	$(MAKE) place
 	$(MAKE) signoff-early
 	$(MAKE) floorplan-check
+	tests/digest_selftest.sh place
