@@ -79,10 +79,11 @@ hold-loss:
 	cut -f1 $(LOSS_DIR)/$(LOSS_ROUND).after.tsv > $(LOSS_DIR)/$(LOSS_ROUND).endpoints.txt
 	LOSS_DB=$(FLOW_BUILD)/$(LOSS_ROUND)/$(DESIGN_TOP).odb LOSS_SPEF=$(FLOW_BUILD)/$(LOSS_ROUND)/routed.spef \
 	  LOSS_ENDPOINTS=$(LOSS_DIR)/$(LOSS_ROUND).endpoints.txt LOSS_TABLE=$(LOSS_DIR)/$(LOSS_ROUND).before.tsv \
+	  LOSS_UNROUTED=$(LOSS_DIR)/$(LOSS_ROUND).unrouted.txt \
 	  STAGE_DIR=$(LOSS_DIR) openroad -exit -no_splash -threads 4 -log $(LOSS_DIR)/$(LOSS_ROUND).before.log \
 	  flow/hold_loss.tcl > /dev/null
 	$(PYTHON) flow/hold_loss.py $(LOSS_DIR)/$(LOSS_ROUND).before.tsv $(LOSS_DIR)/$(LOSS_ROUND).after.tsv \
-	  $(FLOW_BUILD)/$(LOSS_ROUND)/routed.spef $(LOSS_AFTER_SPEF) $(FLOW_BUILD)/$(LOSS_ROUND)/touched.txt \
+	  $(FLOW_BUILD)/$(LOSS_ROUND)/routed.spef $(LOSS_AFTER_SPEF) $(LOSS_DIR)/$(LOSS_ROUND).unrouted.txt \
 	  $(LOSS_MARGIN) | tee $(LOSS_DIR)/$(LOSS_ROUND).txt
 
 # INTEGRATION NOTES

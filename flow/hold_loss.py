@@ -3,10 +3,10 @@
     python3 flow/hold_loss.py BEFORE.tsv AFTER.tsv BEFORE.spef AFTER.spef TOUCHED.txt MARGIN_PS
 
 AFTER.tsv holds the endpoints below the margin after the route, BEFORE.tsv the same endpoints timed on the
-database that the round repaired, with the SPEF it repaired on. TOUCHED.txt lists the nets whose wires the
-round removed. For each endpoint the table gives both slacks and, for each net of the path whose total
-capacitance moved by 0.1 fF or more between the two SPEFs, the change and whether the round touched the
-net. The last lines count the untouched nets whose capacitance moved anywhere in the block. A table line
+database that the round repaired, with the SPEF it repaired on. TOUCHED.txt lists the nets that have no
+wires in the round's database (removed or added by the round). For each endpoint the table gives both
+slacks and, for each net of the path whose total capacitance moved by 0.1 fF or more between the two
+SPEFs, the change and whether the round touched the net. The last lines count the untouched nets whose capacitance moved anywhere in the block. A table line
 that cannot be read, an endpoint missing on one side, or a SPEF without nets stops the script.
 """
 import re

@@ -5,7 +5,9 @@
 #
 # LOSS_DB, LOSS_SPEF: the database and its SPEF. LOSS_TABLE: the table written.
 # LOSS_ENDPOINTS: a file of endpoint pins to time, one a line; without it, every endpoint with less than
-# LOSS_LIMIT ps of hold slack is timed.
+# LOSS_LIMIT ps of hold slack is timed. LOSS_UNROUTED: a file to write the signal nets without wires to,
+# which on a round's database are the nets whose wires the round removed or that it added (the resizer
+# removes the wires of the nets that it changes, so the round's own list, touched.txt, misses those).
 #
 # One corner per session: with both loaded, the fast view gets slow delays in places.
 rename read_liberty read_liberty_file
@@ -30,6 +32,15 @@ foreach file [list $::env(LOSS_DB) $::env(LOSS_SPEF)] {
 
 read_db $::env(LOSS_DB)
 set_layer_parasitics
+if {[info exists ::env(LOSS_UNROUTED)]} {
+  set file [open $::env(LOSS_UNROUTED) w]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+      puts $file [$net getName]
+    }
+  }
+  close $file
+}
 read_spef $::env(LOSS_SPEF)
 # As in the final stage: the constraints after the SPEF, so that the port budgets refer to the register
 # picked on the extracted tree.
