@@ -47,11 +47,27 @@ read_spef $::env(LOSS_SPEF)
 read_constraints
 check_constraints
 
+# Endpoint, slack in ps, then each net of the worst path, from the start. Each net is taken at its load pin,
+# since a port's pin has no net of its own in OpenSTA. A search frees the paths of the one before, so each
+# endpoint's row is written right after its search.
+set out [open $::env(LOSS_TABLE) w]
+proc write_rows {out ends} {
+  foreach end $ends {
+    set nets {}
+    foreach pin [lreverse [[$end path] pins]] {
+      if {[$pin is_driver]} continue
+      lappend nets [get_full_name [$pin net]]
+    }
+    puts $out [join [concat [list [get_full_name [$end pin]] [format %.2f [expr {1e12 * [$end slack]}]]] $nets] \t]
+  }
+  return [llength $ends]
+}
+
+set count 0
 if {[info exists ::env(LOSS_ENDPOINTS)]} {
   set file [open $::env(LOSS_ENDPOINTS)]
   set names [lsearch -all -inline -not [split [string trim [read $file]] \n] {}]
   close $file
-  set ends {}
   foreach name $names {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
@@ -60,24 +76,13 @@ if {[info exists ::env(LOSS_ENDPOINTS)]} {
     if {$pin eq ""} {
       utl::error FLW 142 "endpoint $name is not in $::env(LOSS_DB)"
     }
-    lappend ends {*}[find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1]
+    incr count [write_rows $out [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1]]
   }
 } else {
+  # -slack_max is in the constraints' unit, ps.
   set limit [expr {[info exists ::env(LOSS_LIMIT)] ? $::env(LOSS_LIMIT) : 8.0}]
-  set ends [find_timing_paths -path_delay min -slack_max [expr {$limit * 1e-12}] -group_path_count 100000 \
-    -endpoint_path_count 1]
-}
-
-# Endpoint, slack in ps, then the net driven at each stage of the worst path, from the start.
-set out [open $::env(LOSS_TABLE) w]
-foreach end $ends {
-  set nets {}
-  # Each net of the path is taken at its load pin, since a port's pin has no net of its own in OpenSTA.
-  foreach pin [lreverse [[$end path] pins]] {
-    if {[$pin is_driver]} continue
-    lappend nets [get_full_name [$pin net]]
-  }
-  puts $out [join [concat [list [get_full_name [$end pin]] [format %.2f [expr {1e12 * [$end slack]}]]] $nets] \t]
+  incr count [write_rows $out [find_timing_paths -path_delay min -slack_max $limit -group_path_count 100000 \
+    -endpoint_path_count 1]]
 }
 close $out
-utl::info FLW 143 "[llength $ends] hold endpoints written to $::env(LOSS_TABLE)"
+utl::info FLW 143 "$count hold endpoints written to $::env(LOSS_TABLE)"
