@@ -127,3 +127,9 @@ Each fault below was shown on Plan with a concrete failing case, and Plan was ch
      - The lane gates hang on four group buffers fed from one lane trunk, so group boundaries part just above the group buffers, and the 32 shift gates take no pad of their own. The buffers that stay are budgeted by group in Plan, section Hold-buffer budget.
      - ``make hold-trace`` by parting point on the tree-stage and ECO databases, and the lane-to-lane hold at FF without buffers that the tree stage writes (``lane_shifts.txt``)
      - partly met. Release 1.1 build: lane 15 to 16 at -1.3 ps and 31 to 0 at +12.4 ps at FF without buffers; register pairs 484 tree-stage and 517 first-ECO buffers against 2,772 and 1,481, but 1,001 against the 746 budgeted, with 21 to 23 ps of check skew within a lane group; 3,524 hold buffers in all, 24 over the cap (runs/release_1_1.rst)
+   * - R1-5
+     - The flow's stages are taken to repeat at a fixed thread count, but nothing compares two builds. A clean rebuild of release 1.1's stage inputs left its build at global route, and its views failed ``rebuilt``.
+     - high
+     - Detailed placement, scan stitch and the tree mirror cells in a session of their own that only reads the database (``flow/mirror_cells.tcl``), since ``optimize_mirroring`` in the tree stage's session flipped different cells from run to run. ``make digest-compare`` compares two builds stage by stage.
+     - ``make stage-digests`` and ``make digest-compare`` between two builds of one commit, and ``tests/digest_selftest.sh``, which fails the comparison on a moved flip-flop (in ``make ci``)
+     - partly met. Two builds equal by digest at every stage run so far (to global route); the release run's later stages are still running (runs/release_1_1_1.rst)

@@ -264,7 +264,7 @@ Pass-through bus
 Integration notes
 -----------------
 
-The block is a flat hard macro of 318.60 x 161.46 um with signal pins on M4, M5 and M6 and supply pins on M9 only. Every figure below names the run that made it. Clock and port figures of release 1.1 come from ``flow/boundary_report.tcl``, the script of ``make boundary-report``, on the release build's final database and SPEF, the pin tables from the abstract of its ``make views``, and power and IR drop from its sign-off run on the same database. Release 1.0's figures (sixth pass, commit fc69498) are listed beside them in runs/release_1_1.rst where they moved. Full-5 is the sign-off run of the fourth pass (commit 3089142), on the RTL before the bridge reset change.
+The block is a flat hard macro of 318.60 x 161.46 um with signal pins on M4, M5 and M6 and supply pins on M9 only. Every figure below names the run that made it. Clock and port figures of release 1.1.1 come from ``flow/boundary_report.tcl``, the script of ``make boundary-report``, on the final database and SPEF of its candidate build (build C of runs/release_1_1_1.rst, whose stages equal the release run's by digest), the pin tables from the abstract of its ``make views``, and power and IR drop from the sign-off run on the same database. Release 1.0's figures (sixth pass, commit fc69498) are listed beside release 1.1's in runs/release_1_1.rst where they moved. Full-5 is the sign-off run of the fourth pass (commit 3089142), on the RTL before the bridge reset change.
 
 Pins
 ~~~~
@@ -286,26 +286,26 @@ Supplies and routing over the block
      - straps
      - landing rows, y (um)
      - feed points
-     - static drop at the typical corner (release 1.1 sign-off run; sixth pass in brackets)
+     - static drop at the typical corner (release 1.1.1 candidate's sign-off run; release 1.1 in brackets)
    * - ``VDD``
      - 29
      - 15.0, 47.4, 79.8, 112.2, 144.6
      - 145
-     - 0.87% (6.09 mV) (1.11%)
+     - 0.90% (6.26 mV) (0.87%)
    * - ``VSS``
      - 28
      - 15.0, 47.4, 79.8, 112.2, 144.6
      - 140
-     - 1.95% (13.7 mV) (2.20%)
+     - 1.87% (13.1 mV) (1.95%)
 
-Both worst points lie at the west edge, about 50.5 to 51.8 um above the south edge, at hold buffers of the pass-through inputs. The parent's own drop up to the landings adds to these figures, and the two levels share the 3% of the specification. The abstract obstructs M1 to M9 and the via layers V1 to V8 over the whole die and leaves V9 and Pad open, so the parent routes over the block on Pad only and lands its grid on the supply pins through V9.
+Both worst points lie at the west edge, 50.5 and 52.4 um above the south edge (``hold10125`` on VDD, ``_102997_`` on VSS), among the pass-through inputs' cells. The parent's own drop up to the landings adds to these figures, and the two levels share the 3% of the specification. The abstract obstructs M1 to M9 and the via layers V1 to V8 over the whole die and leaves V9 and Pad open, so the parent routes over the block on Pad only and lands its grid on the supply pins through V9.
 
 Clocks
 ~~~~~~
 
 Both clocks enter at the north edge, ``clk`` above the correlator and ``cfg_clk`` at the west end of the register port's pins. The parent balances its own tree against the insertion delays below. Delays are the rising edge at each sink, midway between the early and late arrival of the 5% derates, counted from the clock pin. Port registers are the registers behind every data input and ahead of every output. Sign-off holds each of them within 45.2 ps (``clk``) or 203 ps (``cfg_clk``) of its clock's mean arrival at all registers.
 
-.. list-table:: Insertion delay in ps, release 1.1 build (``make boundary-report`` on its final database)
+.. list-table:: Insertion delay in ps, release 1.1.1 candidate build (``make boundary-report`` on its final database)
    :header-rows: 1
    :widths: 12 8 24 30 26
 
@@ -316,33 +316,33 @@ Both clocks enter at the north edge, ``clk`` above the correlator and ``cfg_clk`
      - SRAM clock pins (min, mean, max)
    * - ``clk``
      - SS
-     - 346.3, 368.1, 422.1
-     - 351.8, 396.8, 28.6
-     - 224.8, 280.1, 311.8
+     - 345.1, 367.6, 423.1
+     - 350.8, 393.2, 25.6
+     - 225.2, 277.2, 310.9
    * - ``clk``
      - FF
-     - 234.5, 244.6, 262.1
-     - 236.4, 259.1, 14.4
-     - 156.9, 178.1, 192.2
+     - 233.7, 244.3, 260.6
+     - 236.0, 258.6, 14.3
+     - 156.9, 175.9, 192.0
    * - ``cfg_clk``
      - SS
-     - 105.3, 107.7, 116.4
-     - 106.1, 110.1, 2.4
+     - 105.2, 107.8, 116.7
+     - 106.2, 110.3, 2.5
      -
    * - ``cfg_clk``
      - FF
-     - 64.0, 65.9, 67.9
-     - 64.8, 67.9, 1.9
+     - 63.8, 66.3, 68.3
+     - 64.6, 68.3, 2.1
      -
 
-``clk`` reaches 10,735 registers, 581 of them port registers, and the ten SRAM clock pins, which it reaches about 88 ps (SS) and 67 ps (FF) ahead of the registers on average. Release 1.0's figures were 381.7 and 249.3 ps mean at SS and FF, with the SRAM pins about 100 and 72 ps ahead (runs/release_1_1.rst, section Boundary figures that moved). ``cfg_clk`` reaches 132 registers, 79 of them port registers. The sign-off run on the same database gives the same mean arrivals and port-register offsets.
+``clk`` reaches 10,735 registers, 581 of them port registers, and the ten SRAM clock pins, which it reaches about 90 ps (SS) and 68 ps (FF) ahead of the registers on average. Release 1.0's figures were 381.7 and 249.3 ps mean at SS and FF, with the SRAM pins about 100 and 72 ps ahead (runs/release_1_1.rst, section Boundary figures that moved). ``cfg_clk`` reaches 132 registers, 79 of them port registers. The sign-off run on the same database gives the same mean arrivals and port-register offsets.
 
 Port timing
 ~~~~~~~~~~~
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. Each budget counts from the mean arrival of its clock at the block's registers. In the SDC this is the ``-reference_pin`` of the register nearest that mean. Seen from the block's clock pin, every budget therefore starts later by the mean insertion delay above. A minimum delay of 0 ps puts the parent's hold requirement at that mean arrival, so an input may change from then on and an output keeps its value at least until then. The hold margin at FF is what the block keeps beyond this, after the hold uncertainty of 8 ps on ``clk`` and 120 ps on ``cfg_clk``.
 
-.. list-table:: Port budgets in ``func``, with the margins of the release 1.1 build in ps (``make boundary-report``)
+.. list-table:: Port budgets in ``func``, with the margins of the release 1.1.1 candidate build in ps (``make boundary-report``)
    :header-rows: 1
    :widths: 28 10 20 10 14 18
 
@@ -356,55 +356,55 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. Ea
      - ``clk``
      - 400 ps in
      - 0 ps
-     - +165.8
-     - +19.8
+     - +163.3
+     - +20.7
    * - ``pt_in_valid``, ``pt_in_data``
      - ``clk``
      - 450 ps in
      - 0 ps
-     - +111.2
-     - +10.3
+     - +95.2
+     - +9.5
    * - ``pt_out_valid``, ``pt_out_data``
      - ``clk``
      - 410 ps out
      - 0 ps
-     - +92.5
-     - +78.1
+     - +98.6
+     - +78.9
    * - ``irq``
      - ``clk``
      - 360 ps out
      - 0 ps
-     - +328.5
-     - +72.3
+     - +329.6
+     - +73.6
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - ``cfg_clk``
      - 1.8 ns in
      - 0 ps
-     - +1,719.1
-     - +18.4 (``port_wdata[7]``)
+     - +1,719.4
+     - +17.2 (``port_wdata[7]``)
    * - ``cfg_ack``, ``cfg_rdata``
      - ``cfg_clk``
      - 1.6 ns out
      - 0 ps
-     - +1,900.9
-     - +10.7
+     - +1,899.4
+     - +10.3
    * - ``scan_in``
      - ``clk``
      - 361.7 ps (40%) in
      - 0 ps
-     - +206.4
-     - +18.3
+     - +215.4
+     - +22.6
    * - ``scan_out``
      - ``clk``
      - 361.7 ps (40%) out
      - 0 ps
-     - +279.6
-     - +56.9
+     - +281.3
+     - +57.9
    * - ``scan_en``
      - ``clk``
      - 0 ps in, then at most 6 ns to the registers
      - no hold check
-     - +5,003.0
+     - +4,995.9
      -
    * - ``rst_n``, ``cfg_rst_n``
      - ``clk``, ``cfg_clk``
@@ -419,14 +419,14 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. Ea
      -
      -
 
-The worst hold margin over all ports is +10.3 ps at the pass-through inputs (``stage1_data[81]``), which the second ECO round's port guard raised to 18 ps before its route took up to about 8 ps of it back. In the release 1.1 build the block's own worst hold path is internal (+8.0 ps at FF in its sign-off run).
+The worst hold margin over all ports is +9.5 ps at the pass-through inputs (``stage1_data[72]``), which the second ECO round's port guard raised to 18 ps before its route took up to about 8.5 ps of it back. The block's own worst hold path is internal: +6.6 ps at FF on a scan link between lanes 10 and 7 in the sign-off run (runs/release_1_1_1.rst, section Hold margin).
 
 In the ``shift`` mode both clocks run at 10 ns, and every port has 4 ns (40%) in and out with a minimum delay of 0 ps.
 
 Power and estimates
 ~~~~~~~~~~~~~~~~~~~
 
-The block draws 23.91 mW at the typical corner in the release 1.1 sign-off run, of which 9.35 mW is in the SRAMs, 5.36 mW in the clock network and 0.27 mW in the 3,524 hold buffers (``make power-shares``). Release 1.0 drew 24.32 mW, 5.71 mW of it in the clock network. The activity is that of the testbench's ``workload`` run on the final netlist in the ``func`` mode at the full rate of both clocks, with samples every 72 cycles through several windows and sweeps and single pass-through beats between idle cycles. It gives the activity of all 285,695 pins. The run has no cell delays, so glitch power is left out. Parasitics are extracted from the routed block.
+The block draws 23.91 mW at the typical corner in the sign-off run of the release 1.1.1 candidate build, of which 9.35 mW is in the SRAMs, 5.35 mW in the clock network and 0.28 mW in the 3,516 hold buffers (``make power-shares``). Release 1.1 drew 23.91 mW, 5.36 mW of it in the clock network, and release 1.0 24.32 mW, 5.71 mW of it in the clock network. The activity is that of the testbench's ``workload`` run on the final netlist in the ``func`` mode at the full rate of both clocks, with samples every 72 cycles through several windows and sweeps and single pass-through beats between idle cycles. It gives the activity of all 285,695 pins. The run has no cell delays, so glitch power is left out. Parasitics are extracted from the routed block.
 
 Both SRAM views exist at the typical corner only. Their timing at SS and FF is that view with a 10% derate, and their power adds the specification's 2.0 mW for the coefficient SRAM and 0.6 mW per bank to the view's clock and leakage power. These figures therefore rest on the typical-only views and are estimates:
 
@@ -513,6 +513,6 @@ Both models hold the cell ``ssbs``, and each library is named after its file (``
 
 OpenSTA writes clock-to-output arcs from the late arrival only. ``make views`` therefore writes the early model as a late one and moves each of its clock-to-output tables by the block's earliest arrival less the table's value at the port's own load, which keeps the load slope of the block's output driver. ``make views-check`` holds every clock-to-output arc of the late model to the block's latest arrival and every one of the early model to its earliest, at every output and at SS and FF, together with the setup and hold arcs at a sample of the inputs, each within 0.1 ps. The read-back of ``make views`` also times a parent that holds only the block through each pair, and its latest and earliest arrival at every output must be the late and early arc at the parent's load.
 
-The abstract and models are committed in ``views/``, written by ``make views`` from the final database of the release 1.1 build. Release 1.0's abstract left a 0.90 um strip along the south edge open and its models carried only late clock-to-output arcs.
+The abstract and models are committed in ``views/``, written by ``make views`` from the final database of the release 1.1.1 candidate build, and rebuilt equal by the release run's ``make signoff`` (its ``rebuilt`` check). Release 1.0's abstract left a 0.90 um strip along the south edge open and its models carried only late clock-to-output arcs.
 
 The GDS holds the ten SRAMs as empty cells named ``fakeram7_64x256`` and ``fakeram_256x128``, because the kit has no layout for them. Integration merges each memory's own layout into those cells.

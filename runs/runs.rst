@@ -346,3 +346,23 @@ One row per flow run that decided something. Slack is setup at SS (0.63 V, 100 C
      - 0 router markers; drc 0 on 218 of 544 windows over three draws
      - 11,388 (sign-off's cell area)
      - release_1_1.rst
+   * - candidate-1.1.1 (build C)
+     - stage inputs of 883c6ff (working clone; stages up to repair from 04bce7f's equal inputs)
+     - views, and signoff run --release on its own database
+     - +5.0 (final), +5.04 (sign-off)
+     - 0
+     - +6.6 (final), +6.57 (sign-off); 3,516 hold buffers
+     - 0
+     - 0 router markers; drc 0 on 109 of 544 windows
+     - 11,388 (sign-off's cell area)
+     - release_1_1_1.rst
+   * - release-1.1.1
+     - 883c6ff
+     - make signoff running
+     - not yet
+     - 0
+     - not yet
+     - 0
+     - not yet
+     - 11,388 (sign-off's cell area)
+     - release_1_1_1.rst

@@ -1,0 +1,133 @@
+Release 1.1.1
+=============
+
+Release 1.1.1 makes the build repeat. Function, outline, pins, RTL and constraints are those of release 1.1. A clean rebuild of release 1.1's stage inputs left the release build at global route and ended ``make signoff`` with SIGNOFF FAIL at ``rebuilt`` (every timing model differed). The cause is the detailed placer's mirroring, which flipped a few different cells in runs of the tree stage from one database. Mirroring now runs in a session of its own that only reads the database.
+
+Summary
+-------
+
+.. code-block:: text
+
+   figure                                   release 1.1           release 1.1.1         target
+   clean make signoff of the release commit SIGNOFF FAIL (rebuilt)  in progress
+   signoff run --release                    SIGNOFF PASS          PASS on build C
+   two builds of one commit, one machine    differ from global    equal at every stage
+                                            route on              by digest (in progress)
+   hold buffers, all rounds                 3,524                 3,516                 at most 3,500 (missed by 16)
+     tree / global route / ECO rounds       2,494 / 238 /         2,494 / 218 /
+                                            577 + 9 + 206 guard   587 + 6 + 211 guard
+   placed cells after the ECO rounds        81,528                81,523                at most 82,000
+   setup at SS (sign-off)                   +14.2 ps              +5.0 ps               met
+   hold at FF and in shift (sign-off)       +8.0 ps               +6.6 ps               met; ECO rounds' margin 8 ps
+   power at TT, workload run                23.91 mW              23.91 mW              below 24.32 mW
+     clock network / hold buffers           5.36 / 0.274 mW       5.35 / 0.277 mW
+   clock skew / port-register skew          75.8 / 28.6 ps        78.0 / 25.6 ps        port skew at most 45.2 ps
+   clock-pin slew at TT                     47.3 ps               44.7 ps               at most 60 ps
+   static IR drop VDD / VSS                 0.87% / 1.95%         0.90% / 1.87%         3% per rail
+   cell area / utilization                  11,388 um2 / 52.2%    11,388 um2 / 52.2%
+   SLVT share                               7.1%                  7.1% (5,788 of 81,523) at most 35%
+   abstract LEF                             -                     equal to release 1.1's
+
+Release 1.1.1's figures are from the candidate build's ``signoff run signoff/ssbs.toml --release`` (build C, section Two builds), which ended SIGNOFF PASS with every check passed and none open. Release 1.1's are from its release record. Release 1.1.1 equals, figure for figure, the clean rebuild of release 1.1's stage inputs that ended in SIGNOFF FAIL: global route 658,756 um, setup -6.8 ps (TNS -30.7 ps) and 218 hold buffers there, +20.1 ps after the detailed route, 587, 6 and 211 hold buffers in the ECO rounds, +5.0 ps and +6.6 ps at sign-off. The new mirroring session flips the cells as that rebuild's tree happened to.
+
+.. image:: release_1_1_1.png
+   :alt: Routed release 1.1.1 block, 318.6 x 161.5 um die: cell outlines, M5 wires, and the SRAMs' placement blockages in red (flow/picture.py on the candidate build's final DEF)
+
+Cause
+-----
+
+Every build below ran on one machine (15 cores, AMD EPYC, 47 GB), at the stages' pinned thread counts, and was compared with ``make digest-compare`` (flow/stage_digest.py, flow/digest_compare.py): the instances (name, master, place, orientation, status), connectivity, signal wires (raw encoding), global-route guides, supply wires, block pins and preferred pin access points of each stage's database, each hashed in the database's order, and the stage report without its runtime line. A stage is compared only where both builds ran it from the same input hashes.
+
+Up to the scan stitch, three builds agree to the byte: the build in the working clone (stages up to the tree from commit 04bce7f, whose stage inputs equal release 1.1's), a clean clone of f8cafa2 and a clean clone of 16d1049 under ``env -i`` with an empty HOME (both with the same stage inputs). Every database file from floorplan to scan stitch has one SHA-256 in all three.
+
+The tree stage is the first to differ. The working clone's and the clean clone's tree databases differ in the orientation of two cells, ``clk_pad_758`` (R180 against MX) and ``hold9688`` (MX against R180), with every place, name and connection equal and equal stage reports. Two more runs of the tree stage from the working clone's scan-stitch database, each writing its database just before and just after ``optimize_mirroring``, gave byte-equal databases before mirroring and three cells mirrored differently after it (``_106903_`` MY against R0, and the two above). The tool's own lines:
+
+.. code-block:: text
+
+   run 1   [INFO DPL-0020] Mirrored 23211 instances
+           [INFO DPL-0022] HPWL after           478429.5 u
+   run 2   [INFO DPL-0020] Mirrored 23210 instances
+           [INFO DPL-0022] HPWL after           478429.7 u
+
+So the mirroring step gives different answers on byte-equal databases: its result depends on the session's state, not only on the database. The likely state is memory layout, since the placer's mirroring keeps nets in containers keyed by pointer, and in the tree stage the addresses of cells and nets depend on which thread created them during the tree and its repair; this was inferred from the tool's public source and not traced in the installed binary. In sessions that only read a database the result repeats: ``optimize_mirroring`` in fresh sessions on one database, three at eight threads and one at one thread, gave one result. A flipped cell moves its pins by up to a cell width, so global route and everything after can take other paths; the rebuild of release 1.1 left the release build at global route with the tree's figures unchanged, as a flip that stays does. That rebuild's databases are not on this machine, so which cells it flipped is not known; the mechanism is the one shown here.
+
+The other candidates were run and did not show:
+
+- Global route (with its repair and incremental route) from one tree database: four runs, two of them with a probe after each command, two at a time beside each other (32 threads on 15 cores), agree in every part of the digest, in the report and at every probe. They also equal release 1.1's build: 658,752 um (``[INFO GRT-0018] Total wirelength: 658752 um``), 238 hold buffers (``[INFO RSZ-0032] Inserted 238 hold buffers.``), setup -2.2 ps (TNS -4.0 ps), hold -3.5 ps. The clean clone's global route, from its tree with two other flips, equalled the working clone's in every part too: the stage's legalization had put both cells back.
+- Detailed route, from two global-route databases that are equal in every part but differ in their bytes: equal in every part (82,503 routed nets) and in the report (setup +33.5 ps, release 1.1's figure), at 1,899 and 1,599 s.
+- The first ECO round after that route reported release 1.1's figures: setup +14.2 ps, hold -14.8 ps.
+- The stages' own scripts take no order from a hash: the Tcl dictionaries and arrays that they walk keep the order of insertion or are sorted, and no Python script runs inside a stage.
+
+The global-route database files themselves differ in their bytes between runs that agree in every part, from the first global route on. Pin access alone, run twice from the tree database, gave byte-equal files, and running the stage's repair and incremental route at one thread did not remove the difference, so the command that orders those objects differently was not found. The comparison therefore judges the parts, and prints a differing file as a note.
+
+Fix
+---
+
+``optimize_mirroring`` in the detailed-placement, scan-stitch and tree stages is replaced by ``mirror_cells`` (flow/mirror_cells.tcl): the stage writes its database, a one-thread session reads it and mirrors (flow/mirror.tcl), and the stage applies the orientations that session found, checking that it lists every cell. Both files are inputs of the three stages. Placement and legalization are unchanged.
+
+Two runs of the new tree stage from one scan-stitch database, one in the build and one beside it, wrote byte-equal databases (SHA-256 8a78d903...). The new detailed-placement and scan-stitch stages gave the same databases as the old ones, to the byte, so the change shows first in the tree, where the in-session mirroring had depended on the threads.
+
+Two builds
+----------
+
+Build C is the working clone's: its stages up to repair were built from stage inputs equal to release 1.1's, and from detailed placement on from commit 2532eb9's (the stage input hashes of every stage equal those of the release commit 883c6ff, which adds only views, scripts outside the stages and records). Build D is a clean clone of 2532eb9 under ``env -i`` with an empty HOME, built to global route beside C. The release build is the clean clone of 883c6ff (section Release run). ``make digest-compare`` between C and D:
+
+.. code-block:: text
+
+   synth          equal
+   floorplan      equal        (and pins, tapcell, pdn, scan_swap, place, repair)
+   detail_place   equal
+   scan_stitch    equal
+   cts            equal
+   route_global   equal
+                  database files differ in their bytes (object order; see flow/stage_digest.py)
+
+The release run (section Release run) against build C, so far: every stage from synthesis to global route equal, with the global-route database files differing in their bytes only.
+
+The comparison judges the parts, as section Cause says; from global route on, each stage's database file differs in its bytes while every part agrees. That item is listed:
+
+- tool: OpenROAD's global-route stage writes databases that differ in their bytes between runs from one database whose instances, connectivity, guides, wires, pins and access points all agree. Pin access alone repeats to the byte, and the stage's repair and incremental route at one thread did not remove the difference; the command was not found. The digest compares the parts, not the file.
+
+The comparison was seen to fail: ``tests/digest_selftest.sh cts`` (and ``place``, as ``make ci`` runs it) moves one flip-flop of a copy of the stage's database by one site and expects ``digest-compare`` to fail, and an unchanged copy to pass; a digest written before the access-point part existed, and a stage list with an extra input line, each failed it too.
+
+Hold margin
+-----------
+
+The ECO rounds repair hold to 8 ps at FF. Release 1.1.1, like the rebuild, ends with 6.6 ps in the final stage's report and at sign-off, on one path: the scan link from ``u_correlator.g_lane[10].u_lane.shift_in[35]_flop`` to ``u_correlator.g_lane[7].u_lane.tap_bits[25]_flop/SI``. ``make hold-loss`` times, in one FF session each, the endpoints below 8 ps after the final stage's extraction and the same endpoints on the second round's database with the SPEF that it repaired on:
+
+.. code-block:: text
+
+   hold endpoints below 8.0 ps at FF after the route: 4
+
+   u_correlator.g_lane[7].u_lane.tap_bits[25]_flop/SI: +9.49 ps before the route, +6.57 ps after (-2.92 ps)
+     clk_center_n: 37.63 to 37.35 fF (-0.28), not touched by the round
+     clk_lane_group_1_n: 33.02 to 32.57 fF (-0.45), not touched by the round
+     clknet_0_u_correlator.g_lane[9].u_lane.shift_clk: 11.68 to 11.26 fF (-0.42), not touched by the round
+     u_correlator.g_lane[10].u_lane.shift_in[35]: 3.47 to 2.53 fF (-0.94), not touched by the round
+
+   u_correlator.g_lane[10].u_lane.shift_in[70]_flop/D: +8.07 ps before the route, +7.72 ps after (-0.35 ps)
+   u_correlator.g_lane[16].u_lane.tap_bits[109]_flop/D: +8.21 ps before the route, +7.93 ps after (-0.28 ps)
+   u_correlator.g_lane[18].u_lane.tap_bits[6]_flop/D: +8.05 ps before the route, +7.98 ps after (-0.07 ps)
+
+   nets that the round did not touch, whose capacitance moved by 0.5 fF or more: 55 (39 lighter, 16 heavier)
+
+So the second round left the path at +9.5 ps, above its margin, and the second ECO route took 2.9 ps from it by rerouting nets that the round had not touched: the scan link's own net lost 0.94 fF, which makes the data arrive earlier, and the launching lane's clock branch lost 0.42 fF, which makes the launch earlier still, while the common trunk nets lost less. The port guard covers only input-port paths, so it does not reach a lane-to-lane scan link. The first round's route took 7.3 ps from ``u_passthru.stage1_data[7]_flop/D`` the same way (``pt_in_data[7]`` 14.36 to 9.43 fF, ``make hold-loss LOSS_ROUND=eco``), which the second round then repaired.
+
+The round's own list of touched nets (``touched.txt``) was empty in the second round although 216 nets had lost their wires: the resizer removes the wires of the nets that it changes before the round looks for them, so ``make hold-loss`` counts a net as touched when it has no wires in the round's database. The route's loss is traced and recorded here. It is not fixed in this release: a fix (a guard on every hold path that the route can reach, or a third round after the second route) changes the ECO stages and so needs two new builds, which this release did not have time for. It stays open.
+
+Release run
+-----------
+
+A clean clone of commit 883c6ff with an empty build folder, under ``env -i`` with an empty HOME and the locked limits beside it, started ``make signoff`` once at 04:31. At this commit it is still running; its result and its ``signoff run --release`` are not yet recorded here.
+
+What failed or went unchecked
+-----------------------------
+
+- Release 1.1 as published cannot be rebuilt from its commit; it is superseded.
+- The ECO rounds' 8 ps hold margin is missed by 1.4 ps at sign-off (6.6 ps, met against the 8 ps uncertainty); traced above, not fixed.
+- The hold-buffer cap is missed by 16 (3,516 against 3,500).
+- The database files of two builds differ in their bytes from global route on (the ``tool:`` item above).
+- The mechanism was shown on this machine. The rebuild of release 1.1 ran on an earlier machine of the same kind, whose databases are gone; that its tree flipped as the new session does is inferred from its figures, which release 1.1.1 repeats exactly.
+- The mirroring's dependence on memory layout is inferred from the tool's public source, not traced in the installed binary.
+- Only one machine kind is available, so builds on two kinds were not compared. GDS files of two builds were not compared.
+- DRC ran on 109 of the 544 windows (one draw); no further draws were run for this release.

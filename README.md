@@ -2,38 +2,39 @@
 
 Mohaka-SSBS is the FR2 SSB beam-sweep synchronizer of an mmWave handset modem, built as an ASAP7 hard macro with a 1.10592 GHz compute clock. It correlates two polarization streams of 8-bit I/Q samples at 15.36 Msps against nine PSS hypotheses in four phase-aligned 32-tap segments, accumulates the metrics of 64 SSBs by 32 lags over repeated sweeps in nine SRAM banks, and keeps the best eight candidates of each receive beam. A 256-bit pass-through bus crosses the block with exactly two register stages.
 
-![Routed release 1.1 block, 318.6 x 161.5 um die: cell outlines, M5 wires and the SRAMs' placement blockages; coefficient SRAM at the south-west corner, nine metric banks along the south edge](runs/release_1_1.png)
+![Routed release 1.1.1 block, 318.6 x 161.5 um die: cell outlines, M5 wires and the SRAMs' placement blockages; coefficient SRAM at the south-west corner, nine metric banks along the south edge (flow/picture.py on the candidate build's final DEF)](runs/release_1_1_1.png)
 
-Release 1.1 is commit 8408f38. From a clean clone with an empty build folder and the locked limits beside the clone, `make signoff` passed every step, and its sign-off run and `signoff run signoff/ssbs.toml --release` on the same database both end **SIGNOFF PASS** (runs/release_1_1.rst). The clone started at commit 3059982 and was advanced during the run, each time before the stages whose inputs the new commit changed; the record states each step. Release 1.0 is commit 7e83910 (runs/release_1_0.rst) and stays buildable from it.
+Release 1.1.1 makes the build repeat (runs/release_1_1_1.rst). Its release run is a clean clone of commit 883c6ff with an empty build folder, under `env -i` with an empty HOME and the locked limits beside it, running `make signoff` once, and `signoff run signoff/ssbs.toml --release` on its database. At this commit the release run is still in progress; its stages up to global route equal those of the candidate build (build C of the record) by digest, and `signoff run signoff/ssbs.toml --release` on the candidate build's own database ended SIGNOFF PASS. Release 1.1.1 is not signed off until the release run's `make signoff` and `--release` both pass. Release 1.1 (commit 8408f38, runs/release_1_1.rst) is superseded: a clean rebuild of its stage inputs left its build at global route and failed `rebuilt` on all four timing models, because the detailed placer's mirroring flipped a few different cells from run to run in the tree stage, so its published database and views cannot be built again from its commit. Release 1.0 is commit 7e83910 (runs/release_1_0.rst) and stays buildable from it.
 
-RTL freeze is declared at commit 7c42895, the last commit that changed `rtl/` before the freeze. One change has been made since: the register bridge's compute half now stays in reset until the compute reset's release in `cfg_clk` has been seen in `clk`, because the `rst_short` bench test showed a held write performed twice after a short `rst_n` pulse (review item DR-14). Release 1.1 changes no RTL and no constraint. The outline is fixed at a 314.28 x 157.14 um core (582 rows, 2:1) inside a 318.60 x 161.46 um die (51,441.2 um2), which holds the routed cells, taps and macros at 52.2%.
+RTL freeze is declared at commit 7c42895, the last commit that changed `rtl/` before the freeze. One change has been made since: the register bridge's compute half now stays in reset until the compute reset's release in `cfg_clk` has been seen in `clk`, because the `rst_short` bench test showed a held write performed twice after a short `rst_n` pulse (review item DR-14). Releases 1.1 and 1.1.1 change no RTL and no constraint. The outline is fixed at a 314.28 x 157.14 um core (582 rows, 2:1) inside a 318.60 x 161.46 um die (51,441.2 um2), which holds the routed cells, taps and macros at 52.2%.
 
 ## Targets
 
-Figures from the release 1.1 sign-off run (`make signoff`, commit 8408f38) unless the row says otherwise.
+Figures from the release 1.1.1 sign-off (`signoff run signoff/ssbs.toml --release` on the candidate build's database, build C of runs/release_1_1_1.rst, stage inputs of 883c6ff) unless the row says otherwise.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| compute clock at SS, 0.63 V, 100 C | 0.9042 ns, 27 ps setup uncertainty, 5% OCV | setup met with 14.2 ps (bank 3 write data) | release 1.1, 8408f38 |
-| hold at FF | 8 ps uncertainty; flow margins 5 ps (tree, global route) and 8 ps (ECO rounds) | met with 8.0 ps in func and shift | release 1.1, 8408f38 |
-| clock tree | designed tree, SRAM clocks about 70 ps early | skew 75.8 ps; port-register skew at most 28.6 ps against 45.2 ps; clock-pin slew 47.3 ps at TT against 60 ps; SRAM lead 67.6 to 77.5 ps at FF after the tree | release 1.1, 8408f38; cts stage |
-| configuration clock | 4.069 ns, 120 ps uncertainty | setup and hold met | release 1.1, 8408f38 |
-| throughput | 72 segments per sample | 72 (`FIGURE segments_per_sample`, 36 at 16 lanes) | release 1.1, 8408f38 |
-| port budgets | 400, 450/410, 360, 1800/1600 ps | signoff sdc, constrained and clocks pass | release 1.1, 8408f38 |
-| modes | func and 10 ns shift | both timed at SS, TT and FF, setup and hold met in each | release 1.1, 8408f38 |
-| scan | 16 chains | 16 chains of 678 to 679 flops ordered by clock branch, 2 lockup latches; scan shift simulation passes on the final database | release 1.1, 8408f38 |
-| routing | no overflow, M1 to M7 for signals | 0 overflow at global route, 0 router markers after the detailed route and both ECO routes; signoff routing passes | release 1.1, 8408f38 |
-| RTL against layout | register-by-register comparison | rtl passes (919 of 34,427 points by random runs); equiv and gatesim pass | release 1.1, 8408f38 |
-| DRC and LVS | no class of error beyond a stock block's | drc passes on 109 of 544 windows, and on two more draws, 218 windows together (runs/release_1_1.rst); lvs passes | release 1.1, 8408f38 |
-| electrical | Liberty and SDC limits, a buffer at each port | 0 slew or capacitance misses, 0 unbuffered ports | release 1.1, 8408f38 |
-| outline | 2:1, 53% utilization at RTL freeze; die area 51,441.0 to 51,441.3 um2 | 314.28 x 157.14 um core; 52.2% utilization; die 51,441.2 um2 (goal met) | release 1.1, 8408f38 |
-| SLVT share | at most 35% of cells | 7.1% (5,809 of 81,528) | release 1.1, 8408f38 |
-| power | on the workload run | 23.91 mW at TT (9.35 mW in the SRAMs, 5.36 mW in the clock network, 0.27 mW in the hold buffers), against 24.32 mW in release 1.0 | release 1.1, 8408f38 |
-| static IR drop | 3% per rail | VDD 0.87% (6.09 mV), VSS 1.95% (13.7 mV), against 1.11% and 2.20% in release 1.0 | release 1.1, 8408f38 |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches (`signoff` coverage) | release 1.1, 8408f38 |
-| hold buffers (release 1.1) | at most 3,500 over all rounds | **missed**: 3,524 (2,494 tree, 238 global route, 577 and 9 in the ECO rounds, 206 in the input-port guard), against 7,067 in release 1.0 | release 1.1, 8408f38 |
-| placed cells (release 1.1) | at most 82,000 after the ECO rounds | 81,528, against 85,331 | release 1.1, 8408f38 |
-| cells | about 50,000 placed (plan) | 81,528 placed after the ECO rounds, 75,159 after synthesis | release 1.1, 8408f38 |
+| compute clock at SS, 0.63 V, 100 C | 0.9042 ns, 27 ps setup uncertainty, 5% OCV | setup met with 5.0 ps (bank 7 `old_metric[1]` to the SRAM's `wd_in[117]`) | 1.1.1 candidate (build C) |
+| hold at FF | 8 ps uncertainty; flow margins 5 ps (tree, global route) and 8 ps (ECO rounds) | met with 6.6 ps in func and shift (scan link from lane 10 to lane 7); the ECO rounds' 8 ps margin is not held by 1.4 ps, since the second ECO route took 2.9 ps from that path (runs/release_1_1_1.rst) | 1.1.1 candidate (build C) |
+| clock tree | designed tree, SRAM clocks about 70 ps early | skew 78.0 ps; port-register skew at most 25.6 ps against 45.2 ps; clock-pin slew 44.7 ps at TT against 60 ps; SRAM lead 67.6 to 77.5 ps at FF after the tree | 1.1.1 candidate (build C); cts stage |
+| configuration clock | 4.069 ns, 120 ps uncertainty | setup and hold met | 1.1.1 candidate (build C) |
+| throughput | 72 segments per sample | 72 (`FIGURE segments_per_sample`, 36 at 16 lanes) | 1.1.1 candidate (build C) |
+| port budgets | 400, 450/410, 360, 1800/1600 ps | signoff sdc, constrained and clocks pass | 1.1.1 candidate (build C) |
+| modes | func and 10 ns shift | both timed at SS, TT and FF, setup and hold met in each | 1.1.1 candidate (build C) |
+| scan | 16 chains | 16 chains of 678 to 679 flops ordered by clock branch, 2 lockup latches; scan shift simulation passes on the candidate build's final database (`make scan-shift`, with `make views-check`, `reset-xcheck`, `layout-check` and `slvt-check` also passing there) | 1.1.1 candidate (build C) |
+| routing | no overflow, M1 to M7 for signals | 0 overflow at global route, 0 router markers after the detailed route and both ECO routes; signoff routing passes | 1.1.1 candidate (build C) |
+| RTL against layout | register-by-register comparison | rtl passes (916 of 10,884 registers' next states by random runs, the rest proved); equiv and gatesim pass | 1.1.1 candidate (build C) |
+| DRC and LVS | no class of error beyond a stock block's | drc passes on 109 of 544 windows; lvs passes | 1.1.1 candidate (build C) |
+| electrical | Liberty and SDC limits, a buffer at each port | 0 slew or capacitance misses, 0 unbuffered ports | 1.1.1 candidate (build C) |
+| outline | 2:1, 53% utilization at RTL freeze; die area 51,441.0 to 51,441.3 um2 | 314.28 x 157.14 um core; 52.2% utilization; die 51,441.2 um2 (goal met) | 1.1.1 candidate (build C) |
+| SLVT share | at most 35% of cells | 7.1% (5,788 of 81,523) | 1.1.1 candidate (build C) |
+| power | on the workload run | 23.91 mW at TT (9.35 mW in the SRAMs, 5.35 mW in the clock network, 0.28 mW in the hold buffers) | 1.1.1 candidate (build C) |
+| static IR drop | 3% per rail | VDD 0.90% (6.26 mV), VSS 1.87% (13.1 mV) | 1.1.1 candidate (build C) |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches (`signoff` coverage) | 1.1.1 candidate (build C) |
+| repeatable build | two builds of one commit on one machine equal at every stage | equal at every stage up to global route between the candidate build, a clean clone built to global route, and the release run so far; the database files differ in their bytes from global route on (`tool:` item in the record) | runs/release_1_1_1.rst |
+| hold buffers (release 1.1) | at most 3,500 over all rounds | **missed**: 3,516 (2,494 tree, 218 global route, 587 and 6 in the ECO rounds, 211 in the input-port guard), against 3,524 in release 1.1 and 7,067 in release 1.0 | 1.1.1 candidate (build C) |
+| placed cells (release 1.1) | at most 82,000 after the ECO rounds | 81,523 | 1.1.1 candidate (build C) |
+| cells | about 50,000 placed (plan) | 81,523 placed after the ECO rounds, 75,159 after synthesis | 1.1.1 candidate (build C) |
 
 Details of each run are in [runs/](runs/runs.rst).
 
@@ -69,17 +70,38 @@ Open or not run:
 - The register-by-register comparison with the RTL rests on random runs for 919 of 34,427 points.
 - Four surviving mutants are argued equivalent at the ports and not proved (runs/mutants.rst).
 
+## Release 1.1.1
+
+Same function, outline, pins, macros, RTL, constraints and margins as release 1.1. What changed (runs/release_1_1_1.rst):
+
+- Mirroring (`flow/mirror_cells.tcl`, `flow/mirror.tcl`): the detailed-placement, scan-stitch and tree stages write their database and mirror it in a one-thread session that only reads it, then apply the orientations found there. In the tree stage, `optimize_mirroring` had flipped three of 23,000 cells differently in two runs from one byte-equal database, and a flip that stays moves pins, so global route and everything after could differ. Two runs of the new tree stage gave byte-equal databases.
+- Stage digests (`make stage-digests`, `make digest-compare OTHER=...`, `flow/stage_digest.py`, `flow/digest_compare.py`): each stage's instances, connectivity, wires, guides, supply wires, pins and access points, and its report, compared between two builds that ran the stage from the same input hashes. `tests/digest_selftest.sh` shows the comparison failing on a database with one flip-flop moved by a site, and `make ci` runs it.
+- Routing sessions of builds on one machine take turns through a lock file (`ROUTE_LOCK`), since each needs up to 30 GB.
+- `make hold-loss` traces what an ECO round's route took from hold at the endpoints below the round's margin, one FF session a side.
+
+The build now equals the clean rebuild of release 1.1's stage inputs that the release failed on, figure for figure (global route 658,756 um, setup -6.8 ps, 218 hold buffers; detailed route +20.1 ps; ECO rounds 587, 6 and 211 hold buffers; sign-off setup +5.0 ps, hold +6.6 ps), which suggests that the rebuild's tree flipped the cells as the new session does (its databases are not on this machine). So against release 1.1 the setup slack fell from 14.2 to 5.0 ps and the hold slack from 8.0 to 6.6 ps, and the committed timing models are new; the abstract is unchanged.
+
+Open or not run:
+- The ECO rounds' 8 ps hold margin is not held at sign-off: 6.6 ps on the scan link from lane 10 to lane 7, which the second round had at +9.5 ps and its route took 2.9 ps from by rerouting the link and three clock nets that the round did not touch (runs/release_1_1_1.rst, section Hold margin). Not fixed in this release.
+- The hold-buffer cap is missed by 16 (3,516 against 3,500).
+- The global-route and later database files differ in their bytes between runs that agree in every part of the digest; the command that orders those objects differently was not found (listed with a `tool:` reason in runs/release_1_1_1.rst).
+- GDS files of two builds were not compared.
+- Release 1.1's open items stand: lane check skew, clock skew above the plan's 60 ps (78.0 ps), DRC windows (109 of 544 in this release's run), typical-only SRAM views, random runs for 916 registers in the RTL comparison, four mutants argued equivalent.
+
 ## State of the flow
 
 `make gds` runs every stage from synthesis to the GDS. The ECO stage repairs the routed design with parasitics extracted from its wires (the nets that the round adds are estimated from wire load models, as the tool reports), legalizes only the new and resized cells, and removes only the wires of the nets that they touch. The ECO route then routes those nets over the wires of every other net. When the router stops there with DRT-1231 (a pin without access point), a second session removes every signal wire and routes the block again. In the fifth and sixth passes the route over the kept wires stopped that way on the same scan input, so the sixth pass's ECO route was a full route (runs/eco_incremental.rst). In the release 1.1 build both ECO routes ran over the kept wires. A second ECO round (`eco2`, `eco2_route`) runs the same scripts on the first round's routed and extracted result, and adds a 10 ps guard on input-port hold paths (`flow/eco_port_guard.tcl`), since each ECO route reroutes input port nets that its round did not touch and took up to 8.8 ps from their hold paths at FF.
 
-`make views` writes the hand-off views (abstract LEF, SDC, a late and an early timing model at SS and at FF, each from a session of its own, netlist and SPEF) and reads them back. The abstract must have the final die size, each signal pin the side and layer of its port, and an obstruction over the whole die on M1 to M9 and V1 to V8, with V9 and Pad open for the parent's grid. A parent that holds only the block then reads each corner's pair with `read_liberty -max` (late) and `-min` (early), and its latest and earliest arrival at every output must be the late and early arc. `make views-check` compares both models of each corner with the block's own timing on the final database (setup and hold at sample, pass-through, register-port and scan inputs, and clock to output at every output, the late model against the latest arrival and the early model against the earliest) and fails on a difference above 0.1 ps. OpenSTA writes only late clock-to-output arcs, so the early model is a late one whose clock-to-output tables are moved to the earliest arrival. The read-back, the parent sessions and `make views-check` run in OpenROAD. Its database reads the abstract LEF and the final database, and its OpenSTA reads the timing models, with the final SPEF where the block is timed. `views/` holds the committed LEF and models, and the `rebuilt` check of `signoff` compares them with the ones just built. The committed views are those of the release 1.1 build's final database. The SDC, netlist and SPEF are built and handed off, never committed. `make signoff` runs both, the full `signoff` run and the project's own checks.
+`make views` writes the hand-off views (abstract LEF, SDC, a late and an early timing model at SS and at FF, each from a session of its own, netlist and SPEF) and reads them back. The abstract must have the final die size, each signal pin the side and layer of its port, and an obstruction over the whole die on M1 to M9 and V1 to V8, with V9 and Pad open for the parent's grid. A parent that holds only the block then reads each corner's pair with `read_liberty -max` (late) and `-min` (early), and its latest and earliest arrival at every output must be the late and early arc. `make views-check` compares both models of each corner with the block's own timing on the final database (setup and hold at sample, pass-through, register-port and scan inputs, and clock to output at every output, the late model against the latest arrival and the early model against the earliest) and fails on a difference above 0.1 ps. OpenSTA writes only late clock-to-output arcs, so the early model is a late one whose clock-to-output tables are moved to the earliest arrival. The read-back, the parent sessions and `make views-check` run in OpenROAD. Its database reads the abstract LEF and the final database, and its OpenSTA reads the timing models, with the final SPEF where the block is timed. `views/` holds the committed LEF and models, and the `rebuilt` check of `signoff` compares them with the ones just built. The committed views are those of release 1.1.1's stage inputs, built twice (runs/release_1_1_1.rst). The SDC, netlist and SPEF are built and handed off, never committed. `make signoff` runs both, the full `signoff` run and the project's own checks.
 
 The SRAMs have no layout in the kit, so the GDS holds them as empty cells, and sign-off checks the own wires against their LEF pins. The deck runs on 109 of the die's 544 windows of 10 um per draw.
+
+Detailed placement, scan stitch and the tree mirror cells in a session of their own (`flow/mirror_cells.tcl`), since `optimize_mirroring` in a session whose threads have created cells gave different flips from run to run.
 
 Known weaknesses:
 - The ECO route can fall back to a full route, as above.
 - The ECO routes reroute input port nets that their round did not touch. The guard covers the largest loss seen, not a bound, and costs 206 hold buffers.
+- The ECO routes also reroute untouched internal nets and clock nets: the second route took 2.9 ps of hold from a lane-to-lane scan link, below the rounds' 8 ps margin.
 - Neighbouring lanes within a lane group part below their group buffer but keep 21 to 23 ps of check skew at FF, and lane shifts across group boundaries still need hold buffers (runs/release_1_1.rst).
 
 ## Layout of the repository
@@ -103,7 +125,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's self-checks, the quantizer and rotator unit benches, `signoff run signoff/ssbs.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check. `make signoff` builds the block to GDS, writes the hand-off views, and runs the full `signoff` run and the project's own checks on the final database (timing models, scan shift, layout check, SLVT share, four-state reset). From an empty build folder it took 2 h 33 min on the 15-core machine of the sixth pass, with the tree and global route at eight threads and the detailed routes at twelve, and runs outside CI; the release 1.1 build's stages took about 2 h 10 min (tree 689 s, detailed route 1,664 s, ECO routes 1,216 and 1,198 s) before the sign-off run. Other targets: `make bench` (all twelve bench runs), `make bench16` (the same runs at 16 lanes on `tests/cases/l16`), `make unit`, `make cases`, `make synth`, `make place`, `make detail_place`, `make scan_stitch`, the project's own checks `make scan-shift`, `make reset-xcheck`, and `make floorplan-check`, `make eco-wires` (signal nets that the ECO route kept, rerouted or added, against the ECO stage's starting database) `make drc-draws` (four more seeds of the DRC deck side by side, and the windows that they and the main run covered together), `make views-check`, `make pin-table` (the pin tables of the integration notes, from the abstract), `make boundary-report` (clock latencies, port-register skew and port slack at SS and FF on the final database), `make unit-cells` (cells by unit after synthesis), `make region-density` (cell density of each floorplan region after global route) `make hold-trace` (the hold buffers of the tree round, and of the first ECO round where its database exists, traced to the pins they serve and timed at FF without them) and `make power-shares` (a sign-off run's `power/instances.tsv` summed by hold buffers, clock tree, SRAMs, registers and other cells).
+It runs the model's self-checks, the quantizer and rotator unit benches, `signoff run signoff/ssbs.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, the floorplan check, and the stage-digest self-test. `make signoff` builds the block to GDS, writes the hand-off views, and runs the full `signoff` run and the project's own checks on the final database (timing models, scan shift, layout check, SLVT share, four-state reset). From an empty build folder it took 2 h 33 min on the 15-core machine of the sixth pass, with the tree and global route at eight threads and the detailed routes at twelve, and runs outside CI; the release 1.1 build's stages took about 2 h 10 min (tree 689 s, detailed route 1,664 s, ECO routes 1,216 and 1,198 s) before the sign-off run. Other targets: `make bench` (all twelve bench runs), `make bench16` (the same runs at 16 lanes on `tests/cases/l16`), `make unit`, `make cases`, `make synth`, `make place`, `make detail_place`, `make scan_stitch`, the project's own checks `make scan-shift`, `make reset-xcheck`, and `make floorplan-check`, `make eco-wires` (signal nets that the ECO route kept, rerouted or added, against the ECO stage's starting database) `make drc-draws` (four more seeds of the DRC deck side by side, and the windows that they and the main run covered together), `make views-check`, `make pin-table` (the pin tables of the integration notes, from the abstract), `make boundary-report` (clock latencies, port-register skew and port slack at SS and FF on the final database), `make unit-cells` (cells by unit after synthesis), `make region-density` (cell density of each floorplan region after global route) `make hold-trace` (the hold buffers of the tree round, and of the first ECO round where its database exists, traced to the pins they serve and timed at FF without them) `make power-shares` (a sign-off run's `power/instances.tsv` summed by hold buffers, clock tree, SRAMs, registers and other cells), `make hold-loss` (what an ECO round's route took from hold, `LOSS_ROUND=eco2` or `eco`), and `make stage-digests` with `make digest-compare OTHER=<other build>/ssbs` (two builds compared stage by stage). `make ci` also runs `tests/digest_selftest.sh` on the placed database.
 
 ## Tools
 
