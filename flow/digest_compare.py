@@ -4,7 +4,8 @@
 
 BUILD_A and BUILD_B are flow build folders (build/ssbs). For each stage, in the order given, the digest
 files and the stage reports are compared, once the stage's list of input hashes (inputs.sha256, which
-flow/flow.mk writes) is found equal in both. A stage is equal when every part of its digest but the file's
+flow/flow.mk writes) is found equal in both, leaving out the databases of earlier stages, which are judged
+by their own stage's comparison; give every stage from the first that differs, so that none is skipped. A stage is equal when every part of its digest but the file's
 own hash is equal, and its reports are; a database file that differs is printed as a note, since the file
 also holds the order in which the tool created its objects (flow/stage_digest.py lists the parts). The
 synthesis stage has no database: its netlist is compared.
@@ -46,11 +47,14 @@ def netlist_sha(path):
 
 
 def stage_inputs(build, stage):
+    """The stage's input hashes, without the databases of earlier stages: those are judged by their own
+    stage's digest, since a database file can differ in its bytes where every part agrees."""
     path = os.path.join(build, stage, "inputs.sha256")
     if not os.path.exists(path):
         return None
     with open(path) as file:
-        return file.read()
+        lines = [line for line in file if line.strip()]
+    return [line for line in lines if not line.rstrip().endswith(".odb")]
 
 
 def compare_stage(build_a, build_b, stage, top):
