@@ -513,6 +513,6 @@ Both models hold the cell ``ssbs``, and each library is named after its file (``
 
 OpenSTA writes clock-to-output arcs from the late arrival only. ``make views`` therefore writes the early model as a late one and moves each of its clock-to-output tables by the block's earliest arrival less the table's value at the port's own load, which keeps the load slope of the block's output driver. ``make views-check`` holds every clock-to-output arc of the late model to the block's latest arrival and every one of the early model to its earliest, at every output and at SS and FF, together with the setup and hold arcs at a sample of the inputs, each within 0.1 ps. The read-back of ``make views`` also times a parent that holds only the block through each pair, and its latest and earliest arrival at every output must be the late and early arc at the parent's load.
 
-The abstract and models are committed in ``views/``, written by ``make views`` from the final database of the release 1.1.1 candidate build, and rebuilt equal by the release run's ``make signoff`` (its ``rebuilt`` check). Release 1.0's abstract left a 0.90 um strip along the south edge open and its models carried only late clock-to-output arcs.
+The abstract and models are committed in ``views/``, written by ``make views`` from the final database of the release 1.1.1 candidate build; ``make views`` on the final database of the release run of commit 883c6ff wrote equal files (runs/release_1_1_1.rst). Release 1.0's abstract left a 0.90 um strip along the south edge open and its models carried only late clock-to-output arcs.
 
 The GDS holds the ten SRAMs as empty cells named ``fakeram7_64x256`` and ``fakeram_256x128``, because the kit has no layout for them. Integration merges each memory's own layout into those cells.

@@ -1,7 +1,7 @@
 Release 1.1.1
 =============
 
-Release 1.1.1 makes the build repeat. Function, outline, pins, RTL and constraints are those of release 1.1. A clean rebuild of release 1.1's stage inputs left the release build at global route and ended ``make signoff`` with SIGNOFF FAIL at ``rebuilt`` (every timing model differed). The cause is the detailed placer's mirroring, which flipped a few different cells in runs of the tree stage from one database. Mirroring now runs in a session of its own that only reads the database.
+Release 1.1.1 makes the build repeat. Function, outline, pins, RTL and constraints are those of release 1.1. A clean rebuild of release 1.1's stage inputs left the release build at global route and ended ``make signoff`` with SIGNOFF FAIL at ``rebuilt`` (every timing model differed). The cause is the detailed placer's mirroring, which flipped a few different cells in runs of the tree stage from one database. Mirroring now runs in a session of its own that only reads the database. Two builds of one commit are then equal at all 18 stages. The release run of commit 883c6ff still failed ``rebuilt``, on the order of two pins' arcs that the model writer chose; the views now sort them, and the release run of the commit with the sorted views has not been run, so release 1.1.1 is not yet signed off.
 
 Summary
 -------
@@ -9,10 +9,10 @@ Summary
 .. code-block:: text
 
    figure                                   release 1.1           release 1.1.1         target
-   clean make signoff of the release commit SIGNOFF FAIL (rebuilt)  in progress
-   signoff run --release                    SIGNOFF PASS          PASS on build C
+   clean make signoff of the release commit SIGNOFF FAIL (rebuilt)  FAIL (rebuilt: arc order)
+   signoff run --release                    SIGNOFF PASS          not run on the release build
    two builds of one commit, one machine    differ from global    equal at every stage
-                                            route on              by digest (in progress)
+                                            route on              by digest (18 of 18 stages)
    hold buffers, all rounds                 3,524                 3,516                 at most 3,500 (missed by 16)
      tree / global route / ECO rounds       2,494 / 238 /         2,494 / 218 /
                                             577 + 9 + 206 guard   587 + 6 + 211 guard
@@ -28,7 +28,7 @@ Summary
    SLVT share                               7.1%                  7.1% (5,788 of 81,523) at most 35%
    abstract LEF                             -                     equal to release 1.1's
 
-Release 1.1.1's figures are from the candidate build's ``signoff run signoff/ssbs.toml --release`` (build C, section Two builds), which ended SIGNOFF PASS with every check passed and none open. Release 1.1's are from its release record. Release 1.1.1 equals, figure for figure, the clean rebuild of release 1.1's stage inputs that ended in SIGNOFF FAIL: global route 658,756 um, setup -6.8 ps (TNS -30.7 ps) and 218 hold buffers there, +20.1 ps after the detailed route, 587, 6 and 211 hold buffers in the ECO rounds, +5.0 ps and +6.6 ps at sign-off. The new mirroring session flips the cells as that rebuild's tree happened to.
+Release 1.1.1's figures are from the sign-off run of ``make signoff`` in the release run of 883c6ff (section Release run), in which every check but ``rebuilt`` passed; they equal those of the candidate build's ``signoff run --release`` but for the RTL simulation's runtime. Release 1.1's are from its release record. Release 1.1.1 equals, figure for figure, the clean rebuild of release 1.1's stage inputs that ended in SIGNOFF FAIL: global route 658,756 um, setup -6.8 ps (TNS -30.7 ps) and 218 hold buffers there, +20.1 ps after the detailed route, 587, 6 and 211 hold buffers in the ECO rounds, +5.0 ps and +6.6 ps at sign-off. This suggests that the new mirroring session flips the cells as that rebuild's tree happened to; that rebuild's databases are not on this machine.
 
 .. image:: release_1_1_1.png
    :alt: Routed release 1.1.1 block, 318.6 x 161.5 um die: cell outlines, M5 wires, and the SRAMs' placement blockages in red (flow/picture.py on the candidate build's final DEF)
@@ -36,7 +36,7 @@ Release 1.1.1's figures are from the candidate build's ``signoff run signoff/ssb
 Cause
 -----
 
-Every build below ran on one machine (15 cores, AMD EPYC, 47 GB), at the stages' pinned thread counts, and was compared with ``make digest-compare`` (flow/stage_digest.py, flow/digest_compare.py): the instances (name, master, place, orientation, status), connectivity, signal wires (raw encoding), global-route guides, supply wires, block pins and preferred pin access points of each stage's database, each hashed in the database's order, and the stage report without its runtime line. A stage is compared only where both builds ran it from the same input hashes.
+Every build below ran on one machine (15 cores, AMD EPYC, 47 GB), at the stages' pinned thread counts, and was compared with ``make digest-compare`` (flow/stage_digest.py, flow/digest_compare.py): the instances (name, master, place, orientation, status), connectivity, signal wires (raw encoding), global-route guides, supply wires, block pins and preferred pin access points of each stage's database, each hashed in the database's order, and the stage report without its runtime line. A stage is compared only where both builds ran it from the same input hashes, leaving out the database files of earlier stages, which their own stage's comparison judges.
 
 Up to the scan stitch, three builds agree to the byte: the build in the working clone (stages up to the tree from commit 04bce7f, whose stage inputs equal release 1.1's), a clean clone of f8cafa2 and a clean clone of 16d1049 under ``env -i`` with an empty HOME (both with the same stage inputs). Every database file from floorplan to scan stitch has one SHA-256 in all three.
 
@@ -82,7 +82,7 @@ Build C is the working clone's: its stages up to repair were built from stage in
    route_global   equal
                   database files differ in their bytes (object order; see flow/stage_digest.py)
 
-The release run (section Release run) against build C, so far: every stage from synthesis to global route equal, with the global-route database files differing in their bytes only.
+The release run of 883c6ff (section Release run) against build C, with ``make digest-compare``: all 18 stages equal, from synthesis to the final stage; from global route on each stage's database files differ in their bytes only.
 
 The comparison judges the parts, as section Cause says; from global route on, each stage's database file differs in its bytes while every part agrees. That item is listed:
 
@@ -118,15 +118,28 @@ The round's own list of touched nets (``touched.txt``) was empty in the second r
 Release run
 -----------
 
-A clean clone of commit 883c6ff with an empty build folder, under ``env -i`` with an empty HOME and the locked limits beside it, started ``make signoff`` once at 04:31. At this commit it is still running; its result and its ``signoff run --release`` are not yet recorded here.
+A clean clone of commit 883c6ff with an empty build folder, under ``env -i`` with an empty HOME and the locked limits beside it, ran ``make signoff`` once, in 2 h 16 min. Every stage equals build C's (section Two builds). ``gds``, ``views``, ``views-check``, ``scan-shift``, ``reset-xcheck``, ``layout-check`` and ``slvt-check`` passed, and the sign-off run passed 29 checks with four not applicable, and failed one:
+
+.. code-block:: text
+
+   FAIL  rebuilt      1 of 5 items passed, 1 s
+         fail views/ssbs_ss_late.lib: 10 entries differ from build/ssbs/views/ssbs_ss_late.lib:
+              ssbs/rst_n/timing/related_pin (clk against cfg_clk),
+              ssbs/rst_n/timing/rise_constraint/values (-300.86865 against -30.08896), ...
+   SIGNOFF FAIL ssbs (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
+
+The abstract was equal. Each model differed only in the order of the two timing groups of ``rst_n`` and of ``scan_en``, one against ``clk`` and one against ``cfg_clk``: ``write_timing_model`` wrote them in another order from final databases that are equal by digest. ``flow/views.tcl`` now sorts the timing groups of each pin by their text (commit da77cb8). ``make views`` with it on both builds' final databases gave equal files (the abstract and all four models byte-equal), and those views are committed (commit 78543fe). So release 1.1.1 needs one more release run, a clean ``make signoff`` of that commit and ``signoff run signoff/ssbs.toml --release`` on its database; it has not been run, and runs/signoff.csv is not renewed until it has.
+
+- tool: OpenSTA's ``write_timing_model`` orders the arcs of a pin with two related clocks differently between runs on equal databases; the views sort them.
 
 What failed or went unchecked
 -----------------------------
 
+- Release 1.1.1 is not signed off. Its release run of 883c6ff failed ``rebuilt`` on the order of two pins' arcs in the models; the views now sort them, and the release run of the commit with those views has not been run. ``runs/signoff.csv`` is not renewed.
 - Release 1.1 as published cannot be rebuilt from its commit; it is superseded.
 - The ECO rounds' 8 ps hold margin is missed by 1.4 ps at sign-off (6.6 ps, met against the 8 ps uncertainty); traced above, not fixed.
 - The hold-buffer cap is missed by 16 (3,516 against 3,500).
-- The database files of two builds differ in their bytes from global route on (the ``tool:`` item above).
+- The database files of two builds differ in their bytes from global route on, and ``write_timing_model`` orders two pins' arcs differently between builds (the ``tool:`` items above; the views sort the arcs).
 - The mechanism was shown on this machine. The rebuild of release 1.1 ran on an earlier machine of the same kind, whose databases are gone; that its tree flipped as the new session does is inferred from its figures, which release 1.1.1 repeats exactly.
 - The mirroring's dependence on memory layout is inferred from the tool's public source, not traced in the installed binary.
 - Only one machine kind is available, so builds on two kinds were not compared. GDS files of two builds were not compared.

@@ -358,11 +358,11 @@ One row per flow run that decided something. Slack is setup at SS (0.63 V, 100 C
      - release_1_1_1.rst
    * - release-1.1.1
      - 883c6ff
-     - make signoff running
-     - not yet
+     - make signoff: every step but signoff-full; sign-off FAIL at rebuilt only (arc order in the models)
+     - +5.0 (final), +5.04 (sign-off)
      - 0
-     - not yet
+     - +6.6 (final), +6.57 (sign-off); 3,516 hold buffers
      - 0
-     - not yet
+     - 0 router markers; drc 0 on 109 of 544 windows
      - 11,388 (sign-off's cell area)
      - release_1_1_1.rst

@@ -4,37 +4,37 @@ Mohaka-SSBS is the FR2 SSB beam-sweep synchronizer of an mmWave handset modem, b
 
 ![Routed release 1.1.1 block, 318.6 x 161.5 um die: cell outlines, M5 wires and the SRAMs' placement blockages; coefficient SRAM at the south-west corner, nine metric banks along the south edge (flow/picture.py on the candidate build's final DEF)](runs/release_1_1_1.png)
 
-Release 1.1.1 makes the build repeat (runs/release_1_1_1.rst). Its release run is a clean clone of commit 883c6ff with an empty build folder, under `env -i` with an empty HOME and the locked limits beside it, running `make signoff` once, and `signoff run signoff/ssbs.toml --release` on its database. At this commit the release run is still in progress; its stages up to global route equal those of the candidate build (build C of the record) by digest, and `signoff run signoff/ssbs.toml --release` on the candidate build's own database ended SIGNOFF PASS. Release 1.1.1 is not signed off until the release run's `make signoff` and `--release` both pass. Release 1.1 (commit 8408f38, runs/release_1_1.rst) is superseded: a clean rebuild of its stage inputs left its build at global route and failed `rebuilt` on all four timing models, because the detailed placer's mirroring flipped a few different cells from run to run in the tree stage, so its published database and views cannot be built again from its commit. Release 1.0 is commit 7e83910 (runs/release_1_0.rst) and stays buildable from it.
+Release 1.1.1 makes the build repeat (runs/release_1_1_1.rst). Its release run is a clean clone of commit 883c6ff with an empty build folder, under `env -i` with an empty HOME and the locked limits beside it, running `make signoff` once, and `signoff run signoff/ssbs.toml --release` on its database. Release 1.1.1 is not yet signed off. The release run of commit 883c6ff (a clean clone with an empty build folder, `env -i`, empty HOME, the locked limits beside it) ran `make signoff` once in 2 h 16 min: every stage's database equals the candidate build's by digest (18 of 18 stages), and every step and every sign-off check passed but `rebuilt`, which found its four timing models differing from the committed ones only in the order of the `clk` and `cfg_clk` arcs of `rst_n` and `scan_en`, as `write_timing_model` wrote them. The views now sort each pin's timing groups (commit da77cb8), the committed models are those so written (commit 78543fe), and the two builds' models are then equal. The release run of that commit, one clean `make signoff` and `signoff run signoff/ssbs.toml --release` on its database, has not been run. The candidate build's own `signoff run --release` ended SIGNOFF PASS before the sort. Release 1.1 (commit 8408f38, runs/release_1_1.rst) is superseded: a clean rebuild of its stage inputs left its build at global route and failed `rebuilt` on all four timing models, because the detailed placer's mirroring flipped a few different cells from run to run in the tree stage, so its published database and views cannot be built again from its commit. Release 1.0 is commit 7e83910 (runs/release_1_0.rst) and stays buildable from it.
 
 RTL freeze is declared at commit 7c42895, the last commit that changed `rtl/` before the freeze. One change has been made since: the register bridge's compute half now stays in reset until the compute reset's release in `cfg_clk` has been seen in `clk`, because the `rst_short` bench test showed a held write performed twice after a short `rst_n` pulse (review item DR-14). Releases 1.1 and 1.1.1 change no RTL and no constraint. The outline is fixed at a 314.28 x 157.14 um core (582 rows, 2:1) inside a 318.60 x 161.46 um die (51,441.2 um2), which holds the routed cells, taps and macros at 52.2%.
 
 ## Targets
 
-Figures from the release 1.1.1 sign-off (`signoff run signoff/ssbs.toml --release` on the candidate build's database, build C of runs/release_1_1_1.rst, stage inputs of 883c6ff) unless the row says otherwise.
+Figures from the release 1.1.1 sign-off (the sign-off run of `make signoff` in the release run of 883c6ff, in which every check but `rebuilt` passed; the candidate build's `signoff run --release` gave the same figures) unless the row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| compute clock at SS, 0.63 V, 100 C | 0.9042 ns, 27 ps setup uncertainty, 5% OCV | setup met with 5.0 ps (bank 7 `old_metric[1]` to the SRAM's `wd_in[117]`) | 1.1.1 candidate (build C) |
-| hold at FF | 8 ps uncertainty; flow margins 5 ps (tree, global route) and 8 ps (ECO rounds) | met with 6.6 ps in func and shift (scan link from lane 10 to lane 7); the ECO rounds' 8 ps margin is not held by 1.4 ps, since the second ECO route took 2.9 ps from that path (runs/release_1_1_1.rst) | 1.1.1 candidate (build C) |
-| clock tree | designed tree, SRAM clocks about 70 ps early | skew 78.0 ps; port-register skew at most 25.6 ps against 45.2 ps; clock-pin slew 44.7 ps at TT against 60 ps; SRAM lead 67.6 to 77.5 ps at FF after the tree | 1.1.1 candidate (build C); cts stage |
-| configuration clock | 4.069 ns, 120 ps uncertainty | setup and hold met | 1.1.1 candidate (build C) |
-| throughput | 72 segments per sample | 72 (`FIGURE segments_per_sample`, 36 at 16 lanes) | 1.1.1 candidate (build C) |
-| port budgets | 400, 450/410, 360, 1800/1600 ps | signoff sdc, constrained and clocks pass | 1.1.1 candidate (build C) |
-| modes | func and 10 ns shift | both timed at SS, TT and FF, setup and hold met in each | 1.1.1 candidate (build C) |
-| scan | 16 chains | 16 chains of 678 to 679 flops ordered by clock branch, 2 lockup latches; scan shift simulation passes on the candidate build's final database (`make scan-shift`, with `make views-check`, `reset-xcheck`, `layout-check` and `slvt-check` also passing there) | 1.1.1 candidate (build C) |
-| routing | no overflow, M1 to M7 for signals | 0 overflow at global route, 0 router markers after the detailed route and both ECO routes; signoff routing passes | 1.1.1 candidate (build C) |
-| RTL against layout | register-by-register comparison | rtl passes (916 of 10,884 registers' next states by random runs, the rest proved); equiv and gatesim pass | 1.1.1 candidate (build C) |
-| DRC and LVS | no class of error beyond a stock block's | drc passes on 109 of 544 windows; lvs passes | 1.1.1 candidate (build C) |
-| electrical | Liberty and SDC limits, a buffer at each port | 0 slew or capacitance misses, 0 unbuffered ports | 1.1.1 candidate (build C) |
-| outline | 2:1, 53% utilization at RTL freeze; die area 51,441.0 to 51,441.3 um2 | 314.28 x 157.14 um core; 52.2% utilization; die 51,441.2 um2 (goal met) | 1.1.1 candidate (build C) |
-| SLVT share | at most 35% of cells | 7.1% (5,788 of 81,523) | 1.1.1 candidate (build C) |
-| power | on the workload run | 23.91 mW at TT (9.35 mW in the SRAMs, 5.35 mW in the clock network, 0.28 mW in the hold buffers) | 1.1.1 candidate (build C) |
-| static IR drop | 3% per rail | VDD 0.90% (6.26 mV), VSS 1.87% (13.1 mV) | 1.1.1 candidate (build C) |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches (`signoff` coverage) | 1.1.1 candidate (build C) |
-| repeatable build | two builds of one commit on one machine equal at every stage | equal at every stage up to global route between the candidate build, a clean clone built to global route, and the release run so far; the database files differ in their bytes from global route on (`tool:` item in the record) | runs/release_1_1_1.rst |
-| hold buffers (release 1.1) | at most 3,500 over all rounds | **missed**: 3,516 (2,494 tree, 218 global route, 587 and 6 in the ECO rounds, 211 in the input-port guard), against 3,524 in release 1.1 and 7,067 in release 1.0 | 1.1.1 candidate (build C) |
-| placed cells (release 1.1) | at most 82,000 after the ECO rounds | 81,523 | 1.1.1 candidate (build C) |
-| cells | about 50,000 placed (plan) | 81,523 placed after the ECO rounds, 75,159 after synthesis | 1.1.1 candidate (build C) |
+| compute clock at SS, 0.63 V, 100 C | 0.9042 ns, 27 ps setup uncertainty, 5% OCV | setup met with 5.0 ps (bank 7 `old_metric[1]` to the SRAM's `wd_in[117]`) | 883c6ff release run |
+| hold at FF | 8 ps uncertainty; flow margins 5 ps (tree, global route) and 8 ps (ECO rounds) | met with 6.6 ps in func and shift (scan link from lane 10 to lane 7); the ECO rounds' 8 ps margin is not held by 1.4 ps, since the second ECO route took 2.9 ps from that path (runs/release_1_1_1.rst) | 883c6ff release run |
+| clock tree | designed tree, SRAM clocks about 70 ps early | skew 78.0 ps; port-register skew at most 25.6 ps against 45.2 ps; clock-pin slew 44.7 ps at TT against 60 ps; SRAM lead 67.6 to 77.5 ps at FF after the tree | 883c6ff release run; cts stage |
+| configuration clock | 4.069 ns, 120 ps uncertainty | setup and hold met | 883c6ff release run |
+| throughput | 72 segments per sample | 72 (`FIGURE segments_per_sample`, 36 at 16 lanes) | 883c6ff release run |
+| port budgets | 400, 450/410, 360, 1800/1600 ps | signoff sdc, constrained and clocks pass | 883c6ff release run |
+| modes | func and 10 ns shift | both timed at SS, TT and FF, setup and hold met in each | 883c6ff release run |
+| scan | 16 chains | 16 chains of 678 to 679 flops ordered by clock branch, 2 lockup latches; scan shift simulation passes on the final database (`make scan-shift` in the release run of 883c6ff) | 883c6ff release run |
+| routing | no overflow, M1 to M7 for signals | 0 overflow at global route, 0 router markers after the detailed route and both ECO routes; signoff routing passes | 883c6ff release run |
+| RTL against layout | register-by-register comparison | rtl passes (916 of 10,884 registers' next states by random runs, the rest proved); equiv and gatesim pass | 883c6ff release run |
+| DRC and LVS | no class of error beyond a stock block's | drc passes on 109 of 544 windows; lvs passes | 883c6ff release run |
+| electrical | Liberty and SDC limits, a buffer at each port | 0 slew or capacitance misses, 0 unbuffered ports | 883c6ff release run |
+| outline | 2:1, 53% utilization at RTL freeze; die area 51,441.0 to 51,441.3 um2 | 314.28 x 157.14 um core; 52.2% utilization; die 51,441.2 um2 (goal met) | 883c6ff release run |
+| SLVT share | at most 35% of cells | 7.1% (5,788 of 81,523) | 883c6ff release run |
+| power | on the workload run | 23.91 mW at TT (9.35 mW in the SRAMs, 5.35 mW in the clock network, 0.28 mW in the hold buffers) | 883c6ff release run |
+| static IR drop | 3% per rail | VDD 0.90% (6.26 mV), VSS 1.87% (13.1 mV) | 883c6ff release run |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches (`signoff` coverage) | 883c6ff release run |
+| repeatable build | two builds of one commit on one machine equal at every stage | equal at all 18 stages between the candidate build and the release run of 883c6ff (and to global route with a third build); the database files differ in their bytes from global route on (`tool:` item in the record); the timing models are equal once each pin's arcs are sorted | runs/release_1_1_1.rst |
+| hold buffers (release 1.1) | at most 3,500 over all rounds | **missed**: 3,516 (2,494 tree, 218 global route, 587 and 6 in the ECO rounds, 211 in the input-port guard), against 3,524 in release 1.1 and 7,067 in release 1.0 | 883c6ff release run |
+| placed cells (release 1.1) | at most 82,000 after the ECO rounds | 81,523 | 883c6ff release run |
+| cells | about 50,000 placed (plan) | 81,523 placed after the ECO rounds, 75,159 after synthesis | 883c6ff release run |
 
 Details of each run are in [runs/](runs/runs.rst).
 
@@ -78,10 +78,12 @@ Same function, outline, pins, macros, RTL, constraints and margins as release 1.
 - Stage digests (`make stage-digests`, `make digest-compare OTHER=...`, `flow/stage_digest.py`, `flow/digest_compare.py`): each stage's instances, connectivity, wires, guides, supply wires, pins and access points, and its report, compared between two builds that ran the stage from the same input hashes. `tests/digest_selftest.sh` shows the comparison failing on a database with one flip-flop moved by a site, and `make ci` runs it.
 - Routing sessions of builds on one machine take turns through a lock file (`ROUTE_LOCK`), since each needs up to 30 GB.
 - `make hold-loss` traces what an ECO round's route took from hold at the endpoints below the round's margin, one FF session a side.
+- Views (`flow/views.tcl`): the timing groups of each pin are sorted by their text, since `write_timing_model` wrote the `clk` and `cfg_clk` arcs of `rst_n` and `scan_en` in another order in the release run of 883c6ff than in the candidate build.
 
 The build now equals the clean rebuild of release 1.1's stage inputs that the release failed on, figure for figure (global route 658,756 um, setup -6.8 ps, 218 hold buffers; detailed route +20.1 ps; ECO rounds 587, 6 and 211 hold buffers; sign-off setup +5.0 ps, hold +6.6 ps), which suggests that the rebuild's tree flipped the cells as the new session does (its databases are not on this machine). So against release 1.1 the setup slack fell from 14.2 to 5.0 ps and the hold slack from 8.0 to 6.6 ps, and the committed timing models are new; the abstract is unchanged.
 
 Open or not run:
+- Release 1.1.1 is not signed off: the release run of the commit with the sorted views (a clean `make signoff` and `signoff run --release` on its database) has not been run, and `runs/signoff.csv` is still release 1.1's record (the sign-off runs found the figures within its tolerance).
 - The ECO rounds' 8 ps hold margin is not held at sign-off: 6.6 ps on the scan link from lane 10 to lane 7, which the second round had at +9.5 ps and its route took 2.9 ps from by rerouting the link and three clock nets that the round did not touch (runs/release_1_1_1.rst, section Hold margin). Not fixed in this release.
 - The hold-buffer cap is missed by 16 (3,516 against 3,500).
 - The global-route and later database files differ in their bytes between runs that agree in every part of the digest; the command that orders those objects differently was not found (listed with a `tool:` reason in runs/release_1_1_1.rst).
@@ -92,7 +94,7 @@ Open or not run:
 
 `make gds` runs every stage from synthesis to the GDS. The ECO stage repairs the routed design with parasitics extracted from its wires (the nets that the round adds are estimated from wire load models, as the tool reports), legalizes only the new and resized cells, and removes only the wires of the nets that they touch. The ECO route then routes those nets over the wires of every other net. When the router stops there with DRT-1231 (a pin without access point), a second session removes every signal wire and routes the block again. In the fifth and sixth passes the route over the kept wires stopped that way on the same scan input, so the sixth pass's ECO route was a full route (runs/eco_incremental.rst). In the release 1.1 build both ECO routes ran over the kept wires. A second ECO round (`eco2`, `eco2_route`) runs the same scripts on the first round's routed and extracted result, and adds a 10 ps guard on input-port hold paths (`flow/eco_port_guard.tcl`), since each ECO route reroutes input port nets that its round did not touch and took up to 8.8 ps from their hold paths at FF.
 
-`make views` writes the hand-off views (abstract LEF, SDC, a late and an early timing model at SS and at FF, each from a session of its own, netlist and SPEF) and reads them back. The abstract must have the final die size, each signal pin the side and layer of its port, and an obstruction over the whole die on M1 to M9 and V1 to V8, with V9 and Pad open for the parent's grid. A parent that holds only the block then reads each corner's pair with `read_liberty -max` (late) and `-min` (early), and its latest and earliest arrival at every output must be the late and early arc. `make views-check` compares both models of each corner with the block's own timing on the final database (setup and hold at sample, pass-through, register-port and scan inputs, and clock to output at every output, the late model against the latest arrival and the early model against the earliest) and fails on a difference above 0.1 ps. OpenSTA writes only late clock-to-output arcs, so the early model is a late one whose clock-to-output tables are moved to the earliest arrival. The read-back, the parent sessions and `make views-check` run in OpenROAD. Its database reads the abstract LEF and the final database, and its OpenSTA reads the timing models, with the final SPEF where the block is timed. `views/` holds the committed LEF and models, and the `rebuilt` check of `signoff` compares them with the ones just built. The committed views are those of release 1.1.1's stage inputs, built twice (runs/release_1_1_1.rst). The SDC, netlist and SPEF are built and handed off, never committed. `make signoff` runs both, the full `signoff` run and the project's own checks.
+`make views` writes the hand-off views (abstract LEF, SDC, a late and an early timing model at SS and at FF, each from a session of its own, netlist and SPEF) and reads them back. The abstract must have the final die size, each signal pin the side and layer of its port, and an obstruction over the whole die on M1 to M9 and V1 to V8, with V9 and Pad open for the parent's grid. A parent that holds only the block then reads each corner's pair with `read_liberty -max` (late) and `-min` (early), and its latest and earliest arrival at every output must be the late and early arc. `make views-check` compares both models of each corner with the block's own timing on the final database (setup and hold at sample, pass-through, register-port and scan inputs, and clock to output at every output, the late model against the latest arrival and the early model against the earliest) and fails on a difference above 0.1 ps. OpenSTA writes only late clock-to-output arcs, so the early model is a late one whose clock-to-output tables are moved to the earliest arrival. The read-back, the parent sessions and `make views-check` run in OpenROAD. Its database reads the abstract LEF and the final database, and its OpenSTA reads the timing models, with the final SPEF where the block is timed. `views/` holds the committed LEF and models, and the `rebuilt` check of `signoff` compares them with the ones just built. The committed views are those of release 1.1.1's stage inputs, with each pin's timing groups sorted, written equal from the final databases of two builds (runs/release_1_1_1.rst). The SDC, netlist and SPEF are built and handed off, never committed. `make signoff` runs both, the full `signoff` run and the project's own checks.
 
 The SRAMs have no layout in the kit, so the GDS holds them as empty cells, and sign-off checks the own wires against their LEF pins. The deck runs on 109 of the die's 544 windows of 10 um per draw.
 
