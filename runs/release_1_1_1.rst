@@ -128,7 +128,7 @@ A clean clone of commit 883c6ff with an empty build folder, under ``env -i`` wit
               ssbs/rst_n/timing/rise_constraint/values (-300.86865 against -30.08896), ...
    SIGNOFF FAIL ssbs (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
 
-The abstract was equal. Each model differed only in the order of the two timing groups of ``rst_n`` and of ``scan_en``, one against ``clk`` and one against ``cfg_clk``: ``write_timing_model`` wrote them in another order from final databases that are equal by digest. ``flow/views.tcl`` now sorts the timing groups of each pin by their text (commit da77cb8). ``make views`` with it on both builds' final databases gave equal files (the abstract and all four models byte-equal), and those views are committed (commit 78543fe). So release 1.1.1 needs one more release run, a clean ``make signoff`` of that commit and ``signoff run signoff/ssbs.toml --release`` on its database; it has not been run, and runs/signoff.csv is not renewed until it has.
+The abstract was equal. Each model differed only in the order of the two timing groups of ``rst_n`` and of ``scan_en``, one against ``clk`` and one against ``cfg_clk``: ``write_timing_model`` wrote them in another order from final databases that are equal by digest. ``flow/views.tcl`` now sorts the timing groups of each pin by their text (commit da77cb8). ``make views`` with it on both builds' final databases gave equal files (the abstract and all four models byte-equal), and those views are committed (commit 78543fe). ``make views``' own read-back and ``make views-check`` pass with the sorted models on the candidate build's final database. So release 1.1.1 needs one more release run, a clean ``make signoff`` of that commit and ``signoff run signoff/ssbs.toml --release`` on its database; it has not been run, and runs/signoff.csv is not renewed until it has.
 
 - tool: OpenSTA's ``write_timing_model`` orders the arcs of a pin with two related clocks differently between runs on equal databases; the views sort them.
 
