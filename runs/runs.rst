@@ -356,7 +356,7 @@ One row per flow run that decided something. Slack is setup at SS (0.63 V, 100 C
      - 0 router markers; drc 0 on 109 of 544 windows
      - 11,388 (sign-off's cell area)
      - release_1_1_1.rst
-   * - release-1.1.1
+   * - release-run-1.1.1a (not signed off)
      - 883c6ff
      - make signoff: every step but signoff-full; sign-off FAIL at rebuilt only (arc order in the models)
      - +5.0 (final), +5.04 (sign-off)
