@@ -30,6 +30,7 @@ signoff-function:
 # FLOW
 include flow/flow.mk
 include flow/views.mk
+include eco/eco1.mk
 
 signoff-early: place
 	signoff run signoff/ssbs.toml --early build/ssbs/place/ssbs.odb --out $(SIGNOFF_OUT)/early

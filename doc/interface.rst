@@ -117,7 +117,7 @@ A strobe that opens no window is ignored, with the status of the first row that 
 
 Each lag's sample, once shifted, gets 72 slots. Slot ``t`` (0 to 71) computes segment ``s = t mod 4`` of polarization ``p = (t/4) mod 2`` for hypothesis ``h = t/8``. Each completed segment increments ``SEG_COUNT``, and each lag increments ``LAG_COUNT``. This is the 32-lane schedule. The 16-lane variant is described in Plan, section Sixteen lanes, and the arithmetic in Plan, section Arithmetic. For each hypothesis and lag the block forms one 16-bit metric and stores it in bank ``h`` at metric address ``a = 32 SSB + lag``, which is word ``a >> 3``, bits ``16 (a mod 8) + 15`` down to ``16 (a mod 8)``. The first sweep writes the metric. Each later sweep adds its metric to the stored one and saturates at 65535. During the last sweep (the only one when ``SWEEPS`` is 1) each stored result is offered to the ranker.
 
-The run ends when the last lag of the last window has been written to its bank and offered to the ranker. In that cycle the ranker's list is copied into ``RESULT0`` to ``RESULT7``, ``STATUS.RUNNING`` falls, and ``IRQ_STATUS.DONE`` is set. ``irq`` is 1 in every cycle after that in which ``DONE`` and ``IRQ_ENABLE.DONE`` are both 1. ``DONE`` is set exactly ``DONE_LATENCY`` cycles after the port cycle ``c`` of the run's last lag sample, when that sample shifts in cycle ``c+2`` (the value is in Plan, section Latency).
+The run ends when the last lag of the last window has been written to its bank and offered to the ranker. In that cycle the ranker's list is copied into ``RESULT0`` to ``RESULT7``, ``STATUS.RUNNING`` falls, and ``IRQ_STATUS.DONE`` is set. ``irq`` is 1 in every cycle after one in which ``DONE`` and ``IRQ_ENABLE.DONE`` are both 1 (from release 1.2, or ``ERROR`` and ``IRQ_ENABLE.ERROR``, section Error interrupt). ``DONE`` is set exactly ``DONE_LATENCY`` cycles after the port cycle ``c`` of the run's last lag sample, when that sample shifts in cycle ``c+2`` (the value is in Plan, section Latency).
 
 Ranker
 ------
@@ -167,12 +167,12 @@ Addresses are word addresses. Unmapped addresses read 0 and ignore writes. RW1C 
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - bit 0 ``DONE``
+     - bit 0 ``DONE``, bit 1 ``ERROR`` (release 1.2)
    * - 0x005
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - bit 0 ``DONE``
+     - bit 0 ``DONE``, bit 1 ``ERROR`` (release 1.2)
    * - 0x006
      - ``SEG_COUNT``
      - RO
@@ -203,6 +203,13 @@ Addresses are word addresses. Unmapped addresses read 0 and ignore writes. RW1C 
      - RW
      - kept
      - coefficient word ``(address - 0x800) >> 3``, bits ``32 k + 31`` to ``32 k`` for ``k = address mod 8``
+
+Error interrupt
+---------------
+
+From release 1.2, sample-bus and strobe faults can raise ``irq``. ``IRQ_STATUS.ERROR`` is set in the cycle in which an event sets ``STATUS.OVERRUN``, ``STATUS.EARLY_STROBE`` or ``STATUS.WINDOW_STROBE``, in every such cycle, whether or not that ``STATUS`` bit was already set. ``STATUS.COEF_BUSY`` and ``STATUS.START_BUSY`` come from firmware's own accesses and never set it. Writing ``STATUS`` does not change ``ERROR``, and writing ``IRQ_STATUS`` does not change ``STATUS``.
+
+``irq`` is 1 in every cycle after one in which ``DONE`` and ``IRQ_ENABLE.DONE``, or ``ERROR`` and ``IRQ_ENABLE.ERROR``, are both 1. It is a register output, and its timing for ``DONE`` is that of release 1.1. ``rst_n`` clears ``ERROR`` and ``IRQ_ENABLE.ERROR``, and ``cfg_rst_n`` changes neither. In release 1.1 bit 1 of both registers reads 0 and ignores writes.
 
 Coefficients
 ------------
@@ -236,6 +243,14 @@ Requests that meet
      - The engine's bank accesses go first and the read takes the next free cycle. A metric being updated at that time reads as its value before or after the update (the order is free).
    * - RW1C write in the cycle a new event sets the same bit
      - the bit stays set
+   * - write of 1 to ``IRQ_STATUS.ERROR`` in the cycle of an overrun or strobe event (release 1.2)
+     - ``ERROR`` stays set
+   * - overrun or strobe event while its ``STATUS`` bit is already set (release 1.2)
+     - ``ERROR`` is set again
+   * - ``COEF_BUSY`` or ``START_BUSY`` event (release 1.2)
+     - ``ERROR`` unchanged
+   * - two or three of the events in one cycle (release 1.2)
+     - each sets its ``STATUS`` bit, and ``ERROR`` is set
    * - strobe in the cycle of a sample
      - that sample is not a lag of the window
    * - sample while the holding register is full
