@@ -27,7 +27,7 @@ eco1-src: $(ECO1_SRC)/design.json
 
 # FUNCTION
 eco1-function: $(ECO1_SRC)/design.json
-	signoff run signoff/ssbs_eco1.toml --only lock,design,bench,coverage,mutants --out $(ECO1_OUT)/function
+	signoff run signoff/ssbs_eco1.toml --only lock,design,bench,coverage,mutants -D eco_dir=$(ECO1_DIR) --out $(ECO1_OUT)/function
 
 # RESYNTHESIS
 # The patched RTL through the frozen synthesis script, for the equivalence check of the ECO netlist.
