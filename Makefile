@@ -165,6 +165,7 @@ ci:
 	$(MAKE) model-check
 	$(MAKE) unit
 	$(MAKE) signoff-function
+	$(MAKE) eco1-function
 	$(MAKE) place
 	$(MAKE) signoff-early
 	$(MAKE) floorplan-check

@@ -42,3 +42,31 @@ $(ECO1_DIR)/synth/$(DESIGN_TOP).v: $(ECO1_DIR)/synth/inputs.sha256
 	RTL_FILES="$(ECO1_RTL_FILES)" STAGE_DIR=$(@D) yosys -q -l $(@D)/log.txt -c flow/synth.tcl
 
 eco1-synth: $(ECO1_DIR)/synth/$(DESIGN_TOP).v
+
+# BASE CHECK
+# The ECO starts only on the signed-off base: the frozen design's own sign-off passed on this build, its
+# views equal the committed ones, and each stage's digest equals the one committed from release 1.1.1's
+# release build (eco/base_digest.tsv, written by make eco1-base-digest on that build).
+ECO1_BASE_STAGES := synth $(filter-out synth,$(FLOW_STAGES))
+ECO1_BASE_REPORT ?= $(SIGNOFF_OUT)/full/report.json
+
+.PHONY: eco1-base-digest eco1-base-check
+eco1-base-digest: stage-digests
+	$(PYTHON) eco/base_digest.py write $(FLOW_BUILD) eco/base_digest.tsv $(ECO1_BASE_STAGES)
+
+$(ECO1_DIR)/base/check.txt: $(FLOW_BUILD)/final/$(DESIGN_TOP).odb eco/base_digest.tsv eco/base_digest.py FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(MAKE) stage-digests
+	$(PYTHON) eco/base_digest.py check $(FLOW_BUILD) eco/base_digest.tsv > $@.new || { cat $@.new; exit 1; }
+	@$(PYTHON) -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; \
+	  print(f"frozen design sign-off: {verdict}"); sys.exit(verdict != "PASS")' $(ECO1_BASE_REPORT) >> $@.new \
+	  || { cat $@.new; echo "eco1-base-check: the frozen design's sign-off ($(ECO1_BASE_REPORT)) did not pass"; exit 1; }
+	@for view in views/$(DESIGN_TOP).lef $(VIEW_MODELS:%=views/$(DESIGN_TOP)_%.lib); do \
+	  cmp -s $$view $(VIEWS_DIR)/$$(basename $$view) || { cat $@.new; echo "eco1-base-check: $$view differs from the build's"; exit 1; }; \
+	  echo "$$view equal" >> $@.new; \
+	done
+	mv $@.new $@
+	@cat $@
+
+eco1-base-check: $(ECO1_DIR)/base/check.txt
