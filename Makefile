@@ -170,3 +170,4 @@ ci:
 	$(MAKE) signoff-early
 	$(MAKE) floorplan-check
 	tests/digest_selftest.sh place
+	tests/base_check_selftest.sh place
