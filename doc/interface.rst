@@ -132,7 +132,7 @@ A request is ``cfg_req`` at 1 in a ``cfg_clk`` cycle, with ``cfg_we``, ``cfg_add
 Register map
 ------------
 
-Addresses are word addresses. Unmapped addresses read 0 and ignore writes. RW1C bits are cleared by writing 1. Reset values are those after ``rst_n``.
+Addresses are word addresses. Unmapped addresses, and bits that no field names, read 0 and ignore writes. RW1C bits are cleared by writing 1. Reset values are those after ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +249,7 @@ Requests that meet
      - ``ERROR`` is set again
    * - ``COEF_BUSY`` or ``START_BUSY`` event (release 1.2)
      - ``ERROR`` unchanged
-   * - two or three of the events in one cycle (release 1.2)
+   * - overrun in the cycle of an early or window strobe (release 1.2)
      - each sets its ``STATUS`` bit, and ``ERROR`` is set
    * - strobe in the cycle of a sample
      - that sample is not a lag of the window

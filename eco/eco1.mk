@@ -70,3 +70,85 @@ $(ECO1_DIR)/base/check.txt: $(FLOW_BUILD)/final/$(DESIGN_TOP).odb eco/base_diges
 	@cat $@
 
 eco1-base-check: $(ECO1_DIR)/base/check.txt
+
+# PATCH
+# The new registers and gates on the frozen final database, placed beside the register block's cells and
+# stitched into two scan chains. Only the nets whose pins changed lose their wires (touched.txt).
+$(ECO1_DIR)/patch/inputs.sha256: $(FLOW_BUILD)/final/$(DESIGN_TOP).odb $(FLOW_BUILD)/final/$(DESIGN_TOP).spef \
+  $(FLOW_BUILD)/scan_stitch/scan_chains.txt $(ECO1_DIR)/base/check.txt flow/common.tcl eco/patch.tcl \
+  eco/patch_procs.tcl eco/patch_timing.tcl $(SDC_FILES) FORCE
+	$(stamp)
+
+$(ECO1_DIR)/patch/$(DESIGN_TOP).odb: $(ECO1_DIR)/patch/inputs.sha256
+	STAGE_DIR=$(@D) openroad -exit -no_splash -threads 4 -log $(@D)/log.txt eco/patch.tcl > /dev/null
+
+.PHONY: eco1-patch
+eco1-patch: $(ECO1_DIR)/patch/$(DESIGN_TOP).odb
+
+# FINAL
+# ECO1_ROUTED names the routed database that the final stage reads (the last ECO route).
+ECO1_ROUTED ?= $(ECO1_DIR)/route2/$(DESIGN_TOP).odb
+
+$(ECO1_DIR)/final/inputs.sha256: $(ECO1_ROUTED) flow/common.tcl eco/final.tcl $(SDC_FILES) FORCE
+	$(stamp)
+
+$(ECO1_DIR)/final/$(DESIGN_TOP).odb: $(ECO1_DIR)/final/inputs.sha256
+	ECO_ROUTED_DB=$(ECO1_ROUTED) BUILD_DIR=$(ECO1_DIR) STAGE_DIR=$(@D) openroad -exit -no_splash -threads 4 \
+	  -log $(@D)/log.txt eco/final.tcl > /dev/null
+
+$(ECO1_DIR)/final/$(DESIGN_TOP).def $(ECO1_DIR)/final/$(DESIGN_TOP).v $(ECO1_DIR)/final/$(DESIGN_TOP).spef: \
+  $(ECO1_DIR)/final/$(DESIGN_TOP).odb ;
+
+$(ECO1_DIR)/gds/inputs.sha256: $(ECO1_DIR)/final/$(DESIGN_TOP).odb flow/gds.py FORCE
+	$(stamp)
+
+$(ECO1_DIR)/final/$(DESIGN_TOP).gds: $(ECO1_DIR)/gds/inputs.sha256
+	klayout -b -r flow/gds.py -rd def_file=$(ECO1_DIR)/final/$(DESIGN_TOP).def -rd gds_file=$@ \
+	  -rd top=$(DESIGN_TOP) > $(ECO1_DIR)/gds/log.txt 2>&1 || (cat $(ECO1_DIR)/gds/log.txt; rm -f $@; exit 1)
+
+.PHONY: eco1-final eco1-gds eco1-views eco1-views-check eco1-signoff eco1-scan-shift
+eco1-final: $(ECO1_DIR)/final/$(DESIGN_TOP).odb
+eco1-gds: $(ECO1_DIR)/final/$(DESIGN_TOP).gds
+
+# VIEWS
+# The frozen design's view scripts on the ECO's final database, committed in views/eco1.
+ECO1_VIEWS := $(ECO1_DIR)/views
+ECO1_VIEW_FILES := $(addprefix $(ECO1_VIEWS)/$(DESIGN_TOP),.lef .sdc $(VIEW_MODELS:%=_%.lib) .v .spef)
+
+$(ECO1_VIEWS)/inputs.sha256: $(ECO1_DIR)/final/$(DESIGN_TOP).odb $(ECO1_DIR)/final/$(DESIGN_TOP).spef \
+  $(ECO1_DIR)/final/$(DESIGN_TOP).v flow/common.tcl flow/views.tcl flow/model_tables.tcl $(SDC_FILES) FORCE
+	$(stamp)
+
+$(ECO1_VIEW_FILES) &: $(ECO1_VIEWS)/inputs.sha256
+	@for view in abstract $(VIEW_MODELS); do \
+	  echo "eco1-views: $$view"; \
+	  VIEW=$$view BUILD_DIR=$(ECO1_DIR) STAGE_DIR=$(ECO1_VIEWS) openroad -exit -no_splash -threads 4 \
+	    -log $(ECO1_VIEWS)/$$view.log flow/views.tcl > /dev/null || { tail -n 20 $(ECO1_VIEWS)/$$view.log; exit 1; }; \
+	done
+	cp $(ECO1_DIR)/final/$(DESIGN_TOP).v $(ECO1_DIR)/final/$(DESIGN_TOP).spef $(ECO1_VIEWS)/
+	@for view in check ss_pair ff_pair; do \
+	  echo "eco1-views: $$view"; \
+	  VIEW=$$view BUILD_DIR=$(ECO1_DIR) STAGE_DIR=$(ECO1_VIEWS) openroad -exit -no_splash -threads 4 \
+	    -log $(ECO1_VIEWS)/$$view.log flow/views.tcl > /dev/null || { tail -n 20 $(ECO1_VIEWS)/$$view.log; exit 1; }; \
+	done
+
+eco1-views: $(ECO1_VIEW_FILES)
+
+eco1-views-check: $(ECO1_VIEW_FILES)
+	@failed=""; \
+	for corner in ss ff; do \
+	  log=$(ECO1_VIEWS)/$$corner.check.log; \
+	  echo "eco1-views-check: $$corner"; \
+	  CORNER=$$corner MODEL_LATE=$(ECO1_VIEWS)/$(DESIGN_TOP)_$${corner}_late.lib \
+	    MODEL_EARLY=$(ECO1_VIEWS)/$(DESIGN_TOP)_$${corner}_early.lib BUILD_DIR=$(ECO1_DIR) STAGE_DIR=$(ECO1_VIEWS) \
+	    openroad -exit -no_splash -threads 4 -log $$log flow/liberty_check.tcl > /dev/null \
+	    || { tail -n 20 $$log; failed="$$failed $$corner"; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco1-views-check: failed at$$failed"; exit 1; fi
+
+# SIGN-OFF
+eco1-signoff: $(ECO1_DIR)/final/$(DESIGN_TOP).gds $(ECO1_DIR)/synth/$(DESIGN_TOP).v
+	signoff run signoff/ssbs_eco1.toml --out $(ECO1_OUT)/full
+
+eco1-scan-shift: $(ECO1_DIR)/final/$(DESIGN_TOP).odb
+	OUT=$(ECO1_DIR)/scan tests/scan_shift.sh $(ECO1_DIR)/final/$(DESIGN_TOP).odb $(ECO1_DIR)/patch/scan_chains.txt
