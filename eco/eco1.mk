@@ -84,6 +84,51 @@ $(ECO1_DIR)/patch/$(DESIGN_TOP).odb: $(ECO1_DIR)/patch/inputs.sha256
 
 .PHONY: eco1-patch
 eco1-patch: $(ECO1_DIR)/patch/$(DESIGN_TOP).odb
+$(ECO1_DIR)/patch/endpoints.txt $(ECO1_DIR)/patch/scan_chains.txt: $(ECO1_DIR)/patch/$(DESIGN_TOP).odb ;
+
+# ROUTE
+# Only the touched nets are routed. Every other net's wires are held as FIXED, so that the router cannot rip
+# them up (eco/route.tcl says why). A second round on the extracted routed design repairs any new path that
+# the route left below 8 ps of hold, and its nets are routed the same way.
+$(ECO1_DIR)/route/inputs.sha256: $(ECO1_DIR)/patch/$(DESIGN_TOP).odb flow/common.tcl eco/route.tcl $(SDC_FILES) FORCE
+	$(stamp)
+
+$(ECO1_DIR)/route/$(DESIGN_TOP).odb: $(ECO1_DIR)/route/inputs.sha256
+	ECO_PATCH_DIR=$(ECO1_DIR)/patch STAGE_DIR=$(@D) $(route_turn) openroad -exit -no_splash -threads 8 \
+	  -log $(@D)/log.txt eco/route.tcl > /dev/null
+
+$(ECO1_DIR)/round2/inputs.sha256: $(ECO1_DIR)/route/$(DESIGN_TOP).odb $(ECO1_DIR)/patch/endpoints.txt \
+  flow/common.tcl eco/round2.tcl eco/patch_procs.tcl $(SDC_FILES) FORCE
+	$(stamp)
+
+$(ECO1_DIR)/round2/$(DESIGN_TOP).odb: $(ECO1_DIR)/round2/inputs.sha256
+	ECO_PHASE=extract ECO_ROUTED_DB=$(ECO1_DIR)/route/$(DESIGN_TOP).odb STAGE_DIR=$(@D) openroad -exit -no_splash \
+	  -threads 4 -log $(@D)/extract.log eco/round2.tcl > /dev/null
+	ECO_PHASE=repair ECO_ROUTED_DB=$(ECO1_DIR)/route/$(DESIGN_TOP).odb ECO_ENDPOINTS=$(ECO1_DIR)/patch/endpoints.txt \
+	  STAGE_DIR=$(@D) openroad -exit -no_splash -threads 4 -log $(@D)/log.txt eco/round2.tcl > /dev/null
+
+# With nothing touched in the second round the routed database passes on as it is.
+$(ECO1_DIR)/route2/inputs.sha256: $(ECO1_DIR)/round2/$(DESIGN_TOP).odb flow/common.tcl eco/route.tcl $(SDC_FILES) FORCE
+	$(stamp)
+
+$(ECO1_DIR)/route2/$(DESIGN_TOP).odb: $(ECO1_DIR)/route2/inputs.sha256
+	@mkdir -p $(@D)
+	if [ -s $(ECO1_DIR)/round2/touched.txt ]; then \
+	  ECO_PATCH_DIR=$(ECO1_DIR)/round2 STAGE_DIR=$(@D) $(route_turn) openroad -exit -no_splash -threads 8 \
+	    -log $(@D)/log.txt eco/route.tcl > /dev/null; \
+	else \
+	  cp $(ECO1_DIR)/round2/$(DESIGN_TOP).odb $@; : > $(@D)/touched.txt; \
+	  printf 'ECO route\n\nnothing to route after the second round\n' > $(@D)/report.txt; \
+	fi
+
+.PHONY: eco1-route eco1-round2 eco1-wires
+eco1-route: $(ECO1_DIR)/route2/$(DESIGN_TOP).odb
+
+# Every signal net outside the touched lists keeps its wires exactly as in the frozen final database.
+eco1-wires: $(ECO1_DIR)/route2/$(DESIGN_TOP).odb
+	cat $(ECO1_DIR)/route/touched.txt $(ECO1_DIR)/route2/touched.txt | sort -u > $(ECO1_DIR)/touched.txt
+	openroad -python -no_splash -exit eco/wire_check.py $(FLOW_BUILD)/final/$(DESIGN_TOP).odb $< \
+	  $(ECO1_DIR)/touched.txt > $(ECO1_DIR)/wires.txt; status=$$?; cat $(ECO1_DIR)/wires.txt; exit $$status
 
 # FINAL
 # ECO1_ROUTED names the routed database that the final stage reads (the last ECO route).
