@@ -132,4 +132,4 @@ Each fault below was shown on Plan with a concrete failing case, and Plan was ch
      - high
      - Detailed placement, scan stitch and the tree mirror cells in a session of their own that only reads the database (``flow/mirror_cells.tcl``), since ``optimize_mirroring`` in the tree stage's session flipped different cells from run to run. ``make digest-compare`` compares two builds stage by stage.
      - ``make stage-digests`` and ``make digest-compare`` between two builds of one commit, and ``tests/digest_selftest.sh``, which fails the comparison on a moved flip-flop (in ``make ci``)
-     - met for the stage databases: two builds equal by digest at all 18 stages; the views differed in the order of two pins' arcs, now sorted. The release run of the commit with the sorted views has not been run (runs/release_1_1_1.rst)
+     - met. Three builds (the release runs of 5f8dcea and 883c6ff and the candidate build) equal by digest at all 18 stages; the release run of 5f8dcea passed ``rebuilt`` with the sorted views, and its DEF, netlist and views are byte-equal to 883c6ff's run (runs/release_1_1_1.rst)

@@ -1,7 +1,7 @@
 Release 1.1.1
 =============
 
-Release 1.1.1 makes the build repeat. Function, outline, pins, RTL and constraints are those of release 1.1. A clean rebuild of release 1.1's stage inputs left the release build at global route and ended ``make signoff`` with SIGNOFF FAIL at ``rebuilt`` (every timing model differed). The cause is the detailed placer's mirroring, which flipped a few different cells in runs of the tree stage from one database. Mirroring now runs in a session of its own that only reads the database. Two builds of one commit are then equal at all 18 stages. The release run of commit 883c6ff still failed ``rebuilt``, on the order of two pins' arcs that the model writer chose; the views now sort them, and the release run of the commit with the sorted views has not been run, so release 1.1.1 is not yet signed off.
+Release 1.1.1 makes the build repeat. Function, outline, pins, RTL and constraints are those of release 1.1. A clean rebuild of release 1.1's stage inputs left the release build at global route and ended ``make signoff`` with SIGNOFF FAIL at ``rebuilt`` (every timing model differed). The cause is the detailed placer's mirroring, which flipped a few different cells in runs of the tree stage from one database. Mirroring now runs in a session of its own that only reads the database. Two builds of one commit are then equal at all 18 stages. The release run of commit 883c6ff still failed ``rebuilt``, on the order of two pins' arcs that the model writer chose, and the views now sort them. The release run of commit 5f8dcea, one clean ``make signoff`` and ``signoff run --release`` on its database, signed release 1.1.1 off.
 
 Summary
 -------
@@ -9,10 +9,11 @@ Summary
 .. code-block:: text
 
    figure                                   release 1.1           release 1.1.1         target
-   clean make signoff of the release commit SIGNOFF FAIL (rebuilt)  FAIL (rebuilt: arc order)
-   signoff run --release                    SIGNOFF PASS          not run on the release build
+   clean make signoff of the release commit SIGNOFF FAIL (rebuilt)  SIGNOFF PASS (5f8dcea)
+   signoff run --release                    SIGNOFF PASS          SIGNOFF PASS
    two builds of one commit, one machine    differ from global    equal at every stage
-                                            route on              by digest (18 of 18 stages)
+                                            route on              by digest (18 of 18 stages,
+                                                                  three builds)
    hold buffers, all rounds                 3,524                 3,516                 at most 3,500 (missed by 16)
      tree / global route / ECO rounds       2,494 / 238 /         2,494 / 218 /
                                             577 + 9 + 206 guard   587 + 6 + 211 guard
@@ -28,7 +29,7 @@ Summary
    SLVT share                               7.1%                  7.1% (5,788 of 81,523) at most 35%
    abstract LEF                             -                     equal to release 1.1's
 
-Release 1.1.1's figures are from the sign-off run of ``make signoff`` in the release run of 883c6ff (section Release run), in which every check but ``rebuilt`` passed; they equal those of the candidate build's ``signoff run --release`` but for the RTL simulation's runtime. Release 1.1's are from its release record. Release 1.1.1 equals, figure for figure, the clean rebuild of release 1.1's stage inputs that ended in SIGNOFF FAIL: global route 658,756 um, setup -6.8 ps (TNS -30.7 ps) and 218 hold buffers there, +20.1 ps after the detailed route, 587, 6 and 211 hold buffers in the ECO rounds, +5.0 ps and +6.6 ps at sign-off. This suggests that the new mirroring session flips the cells as that rebuild's tree happened to; that rebuild's databases are not on this machine.
+Release 1.1.1's figures are from the sign-off run of ``make signoff`` in the release run of 5f8dcea (section Release run). The release run of 883c6ff and the candidate build's ``signoff run --release`` gave the same figures but for the RTL simulation's runtime. Release 1.1's are from its release record. Release 1.1.1 equals, figure for figure, the clean rebuild of release 1.1's stage inputs that ended in SIGNOFF FAIL: global route 658,756 um, setup -6.8 ps (TNS -30.7 ps) and 218 hold buffers there, +20.1 ps after the detailed route, 587, 6 and 211 hold buffers in the ECO rounds, +5.0 ps and +6.6 ps at sign-off. This suggests that the new mirroring session flips the cells as that rebuild's tree happened to; that rebuild's databases are not on this machine.
 
 .. image:: release_1_1_1.png
    :alt: Routed release 1.1.1 block, 318.6 x 161.5 um die: cell outlines, M5 wires, and the SRAMs' placement blockages in red (flow/picture.py on the candidate build's final DEF)
@@ -128,19 +129,39 @@ A clean clone of commit 883c6ff with an empty build folder, under ``env -i`` wit
               ssbs/rst_n/timing/rise_constraint/values (-300.86865 against -30.08896), ...
    SIGNOFF FAIL ssbs (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
 
-The abstract was equal. Each model differed only in the order of the two timing groups of ``rst_n`` and of ``scan_en``, one against ``clk`` and one against ``cfg_clk``: ``write_timing_model`` wrote them in another order from final databases that are equal by digest. ``flow/views.tcl`` now sorts the timing groups of each pin by their text (commit da77cb8). ``make views`` with it on both builds' final databases gave equal files (the abstract and all four models byte-equal), and those views are committed (commit 78543fe). ``make views``' own read-back and ``make views-check`` pass with the sorted models on the candidate build's final database. So release 1.1.1 needs one more release run, a clean ``make signoff`` of that commit and ``signoff run signoff/ssbs.toml --release`` on its database; it has not been run, and runs/signoff.csv is not renewed until it has.
+The abstract was equal. Each model differed only in the order of the two timing groups of ``rst_n`` and of ``scan_en``, one against ``clk`` and one against ``cfg_clk``: ``write_timing_model`` wrote them in another order from final databases that are equal by digest. ``flow/views.tcl`` now sorts the timing groups of each pin by their text (commit da77cb8). ``make views`` with it on both builds' final databases gave equal files (the abstract and all four models byte-equal), and those views are committed (commit 78543fe). ``make views``' own read-back and ``make views-check`` pass with the sorted models on the candidate build's final database. So release 1.1.1 needed one more release run, of the commit with those views.
 
 - tool: OpenSTA's ``write_timing_model`` orders the arcs of a pin with two related clocks differently between runs on equal databases; the views sort them.
+
+Release run of 5f8dcea
+~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of commit 5f8dcea (the sorted views of 78543fe, with records and documents after it) with an empty build folder, under ``env -i`` with an empty HOME and the locked limits beside it, ran ``make signoff`` once, from 07:42 to 10:22 (2 h 40 min, of which about 20 minutes were spent waiting for the route lock while another session routed). The clone was not advanced during the run. Every step passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS ssbs: 30 passed; not applicable: frozen, antenna, levels, faults
+   SCAN SHIFT PASS
+   RESET XCHECK PASS
+   FLOORPLAN CHECK PASSED: 15 of 15 items hold
+   SLVT CHECK PASS: 5788 of 81523 cells are SLVT (7.1%, at most 35%) in build/ssbs/final/ssbs.odb
+   make signoff: every step passed
+
+``signoff run signoff/ssbs.toml --release --out build/signoff/release`` on its database then ended ``SIGNOFF PASS ssbs: 30 passed; not applicable: frozen, antenna, levels, faults``, with ``record`` passing against release 1.1's record. ``--release`` and ``--record`` cannot be given together, so the record is renewed in a run of its own (section Record).
+
+Its build against the release run of 883c6ff, with ``make digest-compare``: 18 of 18 stages equal, from synthesis to the final stage, with the database files differing in their bytes from global route on. Against the candidate build (C): 18 of 18 stages equal. The final DEF and netlist are byte-equal to those of 883c6ff's run, the SPEF differs only in its ``*DATE`` line, all five committed views equal the built ones byte for byte, and KLayout's ``strmcmp`` finds the GDS files of the two release runs, and of the candidate build, equal (the files differ in their bytes, which hold the time they were written). The figures equal those of 883c6ff's run but for the RTL simulation's runtime.
+
+The per-stage digest of this build is committed as ``eco/base_digest.tsv``, against which the ECO of release 1.2 checks its base.
 
 What failed or went unchecked
 -----------------------------
 
-- Release 1.1.1 is not signed off. Its release run of 883c6ff failed ``rebuilt`` on the order of two pins' arcs in the models; the views now sort them, and the release run of the commit with those views has not been run. ``runs/signoff.csv`` is not renewed.
+- The release run of 883c6ff failed ``rebuilt`` on the order of two pins' arcs in the models. The views now sort them, and the release run of 5f8dcea passed.
 - Release 1.1 as published cannot be rebuilt from its commit; it is superseded.
 - The ECO rounds' 8 ps hold margin is missed by 1.4 ps at sign-off (6.6 ps, met against the 8 ps uncertainty); traced above, not fixed.
 - The hold-buffer cap is missed by 16 (3,516 against 3,500).
 - The database files of two builds differ in their bytes from global route on, and ``write_timing_model`` orders two pins' arcs differently between builds (the ``tool:`` items above; the views sort the arcs).
 - The mechanism was shown on this machine. The rebuild of release 1.1 ran on an earlier machine of the same kind, whose databases are gone; that its tree flipped as the new session does is inferred from its figures, which release 1.1.1 repeats exactly.
 - The mirroring's dependence on memory layout is inferred from the tool's public source, not traced in the installed binary.
-- Only one machine kind is available, so builds on two kinds were not compared. GDS files of two builds were not compared.
+- Only one machine kind is available, so builds on two kinds were not compared.
 - DRC ran on 109 of the 544 windows (one draw); no further draws were run for this release.

@@ -366,3 +366,13 @@ One row per flow run that decided something. Slack is setup at SS (0.63 V, 100 C
      - 0 router markers; drc 0 on 109 of 544 windows
      - 11,388 (sign-off's cell area)
      - release_1_1_1.rst
+   * - release-1.1.1
+     - 5f8dcea
+     - make signoff: every step passed, SIGNOFF PASS; signoff run --release SIGNOFF PASS
+     - +5.0 (final), +5.04 (sign-off)
+     - 0
+     - +6.6 (final), +6.57 (sign-off); 3,516 hold buffers
+     - 0
+     - 0 router markers; drc 0 on 109 of 544 windows
+     - 11,388 (sign-off's cell area)
+     - release_1_1_1.rst

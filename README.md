@@ -4,37 +4,39 @@ Mohaka-SSBS is the FR2 SSB beam-sweep synchronizer of an mmWave handset modem, b
 
 ![Routed release 1.1.1 block, 318.6 x 161.5 um die: cell outlines, M5 wires and the SRAMs' placement blockages; coefficient SRAM at the south-west corner, nine metric banks along the south edge (flow/picture.py on the candidate build's final DEF)](runs/release_1_1_1.png)
 
-Release 1.1.1 makes the build repeat (runs/release_1_1_1.rst). Its release run is a clean clone of commit 883c6ff with an empty build folder, under `env -i` with an empty HOME and the locked limits beside it, running `make signoff` once, and `signoff run signoff/ssbs.toml --release` on its database. Release 1.1.1 is not yet signed off. The release run of commit 883c6ff (a clean clone with an empty build folder, `env -i`, empty HOME, the locked limits beside it) ran `make signoff` once in 2 h 16 min: every stage's database equals the candidate build's by digest (18 of 18 stages), and every step and every sign-off check passed but `rebuilt`, which found its four timing models differing from the committed ones only in the order of the `clk` and `cfg_clk` arcs of `rst_n` and `scan_en`, as `write_timing_model` wrote them. The views now sort each pin's timing groups (commit da77cb8), the committed models are those so written (commit 78543fe), and the two builds' models are then equal. The release run of that commit, one clean `make signoff` and `signoff run signoff/ssbs.toml --release` on its database, has not been run. The candidate build's own `signoff run --release` ended SIGNOFF PASS before the sort. Release 1.1 (commit 8408f38, runs/release_1_1.rst) is superseded: a clean rebuild of its stage inputs left its build at global route and failed `rebuilt` on all four timing models, because the detailed placer's mirroring flipped a few different cells from run to run in the tree stage, so its published database and views cannot be built again from its commit. Release 1.0 is commit 7e83910 (runs/release_1_0.rst) and stays buildable from it.
+Release 1.1.1 (commit 5f8dcea) is the signed-off release, and makes the build repeat (runs/release_1_1_1.rst). Its release run is a clean clone of 5f8dcea with an empty build folder, under `env -i` with an empty HOME and the locked limits beside it: `make signoff` ran once (2 h 40 min, every step passed, SIGNOFF PASS) and `signoff run signoff/ssbs.toml --release` on its database ended SIGNOFF PASS. Its 18 stages equal, by digest, those of the release run of 883c6ff and of the candidate build, its DEF and netlist are byte-equal to those of 883c6ff's run, and `strmcmp` finds the two GDS files equal. Release 1.1 (commit 8408f38, runs/release_1_1.rst) is superseded: a clean rebuild of its stage inputs left its build at global route and failed `rebuilt` on all four timing models, because the detailed placer's mirroring flipped a few different cells from run to run in the tree stage, so its published database and views cannot be built again from its commit. Release 1.0 is commit 7e83910 (runs/release_1_0.rst) and stays buildable from it.
+
+Release 1.2 (an error interrupt, made as an ECO on release 1.1.1's routed database) is in progress and not released; section Release 1.2 says what stands.
 
 RTL freeze is declared at commit 7c42895, the last commit that changed `rtl/` before the freeze. One change has been made since: the register bridge's compute half now stays in reset until the compute reset's release in `cfg_clk` has been seen in `clk`, because the `rst_short` bench test showed a held write performed twice after a short `rst_n` pulse (review item DR-14). Releases 1.1 and 1.1.1 change no RTL and no constraint. The outline is fixed at a 314.28 x 157.14 um core (582 rows, 2:1) inside a 318.60 x 161.46 um die (51,441.2 um2), which holds the routed cells, taps and macros at 52.2%.
 
 ## Targets
 
-Figures from the release 1.1.1 sign-off (the sign-off run of `make signoff` in the release run of 883c6ff, in which every check but `rebuilt` passed; the candidate build's `signoff run --release` gave the same figures) unless the row says otherwise.
+Figures from the release 1.1.1 sign-off (the sign-off run of `make signoff` in the release run of 5f8dcea, "1.1.1 release run" below; the release runs of 883c6ff and the candidate build gave the same figures) unless the row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| compute clock at SS, 0.63 V, 100 C | 0.9042 ns, 27 ps setup uncertainty, 5% OCV | setup met with 5.0 ps (bank 7 `old_metric[1]` to the SRAM's `wd_in[117]`) | 883c6ff release run |
-| hold at FF | 8 ps uncertainty; flow margins 5 ps (tree, global route) and 8 ps (ECO rounds) | met with 6.6 ps in func and shift (scan link from lane 10 to lane 7); the ECO rounds' 8 ps margin is not held by 1.4 ps, since the second ECO route took 2.9 ps from that path (runs/release_1_1_1.rst) | 883c6ff release run |
+| compute clock at SS, 0.63 V, 100 C | 0.9042 ns, 27 ps setup uncertainty, 5% OCV | setup met with 5.0 ps (bank 7 `old_metric[1]` to the SRAM's `wd_in[117]`) | 1.1.1 release run |
+| hold at FF | 8 ps uncertainty; flow margins 5 ps (tree, global route) and 8 ps (ECO rounds) | met with 6.6 ps in func and shift (scan link from lane 10 to lane 7); the ECO rounds' 8 ps margin is not held by 1.4 ps, since the second ECO route took 2.9 ps from that path (runs/release_1_1_1.rst) | 1.1.1 release run |
 | clock tree | designed tree, SRAM clocks about 70 ps early | skew 78.0 ps; port-register skew at most 25.6 ps against 45.2 ps; clock-pin slew 44.7 ps at TT against 60 ps; SRAM lead 67.6 to 77.5 ps at FF after the tree | 883c6ff release run; cts stage |
-| configuration clock | 4.069 ns, 120 ps uncertainty | setup and hold met | 883c6ff release run |
-| throughput | 72 segments per sample | 72 (`FIGURE segments_per_sample`, 36 at 16 lanes) | 883c6ff release run |
-| port budgets | 400, 450/410, 360, 1800/1600 ps | signoff sdc, constrained and clocks pass | 883c6ff release run |
-| modes | func and 10 ns shift | both timed at SS, TT and FF, setup and hold met in each | 883c6ff release run |
-| scan | 16 chains | 16 chains of 678 to 679 flops ordered by clock branch, 2 lockup latches; scan shift simulation passes on the final database (`make scan-shift` in the release run of 883c6ff) | 883c6ff release run |
-| routing | no overflow, M1 to M7 for signals | 0 overflow at global route, 0 router markers after the detailed route and both ECO routes; signoff routing passes | 883c6ff release run |
-| RTL against layout | register-by-register comparison | rtl passes (916 of 10,884 registers' next states by random runs, the rest proved); equiv and gatesim pass | 883c6ff release run |
-| DRC and LVS | no class of error beyond a stock block's | drc passes on 109 of 544 windows; lvs passes | 883c6ff release run |
-| electrical | Liberty and SDC limits, a buffer at each port | 0 slew or capacitance misses, 0 unbuffered ports | 883c6ff release run |
-| outline | 2:1, 53% utilization at RTL freeze; die area 51,441.0 to 51,441.3 um2 | 314.28 x 157.14 um core; 52.2% utilization; die 51,441.2 um2 (goal met) | 883c6ff release run |
-| SLVT share | at most 35% of cells | 7.1% (5,788 of 81,523) | 883c6ff release run |
-| power | on the workload run | 23.91 mW at TT (9.35 mW in the SRAMs, 5.35 mW in the clock network, 0.28 mW in the hold buffers) | 883c6ff release run |
-| static IR drop | 3% per rail | VDD 0.90% (6.26 mV), VSS 1.87% (13.1 mV) | 883c6ff release run |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches (`signoff` coverage) | 883c6ff release run |
-| repeatable build | two builds of one commit on one machine equal at every stage | equal at all 18 stages between the candidate build and the release run of 883c6ff (and to global route with a third build); the database files differ in their bytes from global route on (`tool:` item in the record); the timing models are equal once each pin's arcs are sorted | runs/release_1_1_1.rst |
-| hold buffers (release 1.1) | at most 3,500 over all rounds | **missed**: 3,516 (2,494 tree, 218 global route, 587 and 6 in the ECO rounds, 211 in the input-port guard), against 3,524 in release 1.1 and 7,067 in release 1.0 | 883c6ff release run |
-| placed cells (release 1.1) | at most 82,000 after the ECO rounds | 81,523 | 883c6ff release run |
-| cells | about 50,000 placed (plan) | 81,523 placed after the ECO rounds, 75,159 after synthesis | 883c6ff release run |
+| configuration clock | 4.069 ns, 120 ps uncertainty | setup and hold met | 1.1.1 release run |
+| throughput | 72 segments per sample | 72 (`FIGURE segments_per_sample`, 36 at 16 lanes) | 1.1.1 release run |
+| port budgets | 400, 450/410, 360, 1800/1600 ps | signoff sdc, constrained and clocks pass | 1.1.1 release run |
+| modes | func and 10 ns shift | both timed at SS, TT and FF, setup and hold met in each | 1.1.1 release run |
+| scan | 16 chains | 16 chains of 678 to 679 flops ordered by clock branch, 2 lockup latches; scan shift simulation passes on the final database (`make scan-shift` in the release run) | 1.1.1 release run |
+| routing | no overflow, M1 to M7 for signals | 0 overflow at global route, 0 router markers after the detailed route and both ECO routes; signoff routing passes | 1.1.1 release run |
+| RTL against layout | register-by-register comparison | rtl passes (916 of 10,884 registers' next states by random runs, the rest proved); equiv and gatesim pass | 1.1.1 release run |
+| DRC and LVS | no class of error beyond a stock block's | drc passes on 109 of 544 windows; lvs passes | 1.1.1 release run |
+| electrical | Liberty and SDC limits, a buffer at each port | 0 slew or capacitance misses, 0 unbuffered ports | 1.1.1 release run |
+| outline | 2:1, 53% utilization at RTL freeze; die area 51,441.0 to 51,441.3 um2 | 314.28 x 157.14 um core; 52.2% utilization; die 51,441.2 um2 (goal met) | 1.1.1 release run |
+| SLVT share | at most 35% of cells | 7.1% (5,788 of 81,523) | 1.1.1 release run |
+| power | on the workload run | 23.91 mW at TT (9.35 mW in the SRAMs, 5.35 mW in the clock network, 0.28 mW in the hold buffers) | 1.1.1 release run |
+| static IR drop | 3% per rail | VDD 0.90% (6.26 mV), VSS 1.87% (13.1 mV) | 1.1.1 release run |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches (`signoff` coverage) | 1.1.1 release run |
+| repeatable build | two builds of one commit on one machine equal at every stage | equal at all 18 stages between the release runs of 5f8dcea and 883c6ff and the candidate build (and to global route with a fourth build); DEF, netlist and views byte-equal, GDS equal by `strmcmp`; the database files differ in their bytes from global route on (`tool:` item in the record) | runs/release_1_1_1.rst |
+| hold buffers (release 1.1) | at most 3,500 over all rounds | **missed**: 3,516 (2,494 tree, 218 global route, 587 and 6 in the ECO rounds, 211 in the input-port guard), against 3,524 in release 1.1 and 7,067 in release 1.0 | 1.1.1 release run |
+| placed cells (release 1.1) | at most 82,000 after the ECO rounds | 81,523 | 1.1.1 release run |
+| cells | about 50,000 placed (plan) | 81,523 placed after the ECO rounds, 75,159 after synthesis | 1.1.1 release run |
 
 Details of each run are in [runs/](runs/runs.rst).
 
@@ -83,11 +85,10 @@ Same function, outline, pins, macros, RTL, constraints and margins as release 1.
 The build now equals the clean rebuild of release 1.1's stage inputs that the release failed on, figure for figure (global route 658,756 um, setup -6.8 ps, 218 hold buffers; detailed route +20.1 ps; ECO rounds 587, 6 and 211 hold buffers; sign-off setup +5.0 ps, hold +6.6 ps), which suggests that the rebuild's tree flipped the cells as the new session does (its databases are not on this machine). So against release 1.1 the setup slack fell from 14.2 to 5.0 ps and the hold slack from 8.0 to 6.6 ps, and the committed timing models are new; the abstract is unchanged.
 
 Open or not run:
-- Release 1.1.1 is not signed off: the release run of the commit with the sorted views (a clean `make signoff` and `signoff run --release` on its database) has not been run, and `runs/signoff.csv` is still release 1.1's record (the sign-off runs found the figures within its tolerance).
+- `runs/signoff.csv` is still release 1.1's record; the release run's figures lie within its tolerance (`record` passed), and the record is renewed in a sign-off run of its own (section Release run of the record).
 - The ECO rounds' 8 ps hold margin is not held at sign-off: 6.6 ps on the scan link from lane 10 to lane 7, which the second round had at +9.5 ps and its route took 2.9 ps from by rerouting the link and three clock nets that the round did not touch (runs/release_1_1_1.rst, section Hold margin). Not fixed in this release.
 - The hold-buffer cap is missed by 16 (3,516 against 3,500).
 - The global-route and later database files differ in their bytes between runs that agree in every part of the digest; the command that orders those objects differently was not found (listed with a `tool:` reason in runs/release_1_1_1.rst).
-- GDS files of two builds were not compared.
 - Release 1.1's open items stand: lane check skew, clock skew above the plan's 60 ps (78.0 ps), DRC windows (109 of 544 in this release's run), typical-only SRAM views, random runs for 916 registers in the RTL comparison, four mutants argued equivalent.
 
 ## State of the flow
