@@ -197,3 +197,16 @@ eco1-signoff: $(ECO1_DIR)/final/$(DESIGN_TOP).gds $(ECO1_DIR)/synth/$(DESIGN_TOP
 
 eco1-scan-shift: $(ECO1_DIR)/final/$(DESIGN_TOP).odb
 	OUT=$(ECO1_DIR)/scan tests/scan_shift.sh $(ECO1_DIR)/final/$(DESIGN_TOP).odb $(ECO1_DIR)/patch/scan_chains.txt
+
+# BOUNDARY
+# The frozen design's boundary report on the ECO's final database, against the base's: every figure but the
+# interrupt's within 0.5 ps.
+.PHONY: eco1-boundary-report
+eco1-boundary-report: $(ECO1_DIR)/final/$(DESIGN_TOP).odb boundary-report
+	@mkdir -p $(ECO1_DIR)/boundary
+	@for corner in ss ff; do \
+	  CORNER=$$corner BUILD_DIR=$(ECO1_DIR) STAGE_DIR=$(ECO1_DIR)/boundary openroad -exit -no_splash -threads 2 \
+	    -log $(ECO1_DIR)/boundary/$$corner.log flow/boundary_report.tcl > /dev/null || exit 1; \
+	done
+	$(PYTHON) eco/boundary_compare.py $(FLOW_BUILD)/boundary $(ECO1_DIR)/boundary | tee $(ECO1_DIR)/boundary/compare.txt; \
+	  exit $${PIPESTATUS[0]}
