@@ -210,3 +210,34 @@ eco1-boundary-report: $(ECO1_DIR)/final/$(DESIGN_TOP).odb boundary-report
 	done
 	$(PYTHON) eco/boundary_compare.py $(FLOW_BUILD)/boundary $(ECO1_DIR)/boundary | tee $(ECO1_DIR)/boundary/compare.txt; \
 	  exit $${PIPESTATUS[0]}
+
+# DRC DRAWS
+# The sign-off deck draws a fifth of the windows by seed. Further seeds run, four at a time, until every
+# window that holds a new or resized cell or a wire of a touched net has been drawn, or 24 draws in all
+# with the sign-off run's own. eco/drc_cover.py lists the windows and any not drawn.
+ECO1_DRC_TARGETS := $(ECO1_DIR)/drc/targets.txt
+
+.PHONY: eco1-drc-draws
+eco1-drc-draws: $(ECO1_DIR)/final/$(DESIGN_TOP).gds
+	@mkdir -p $(ECO1_DIR)/drc
+	openroad -python -no_splash -exit eco/drc_targets.py $(FLOW_BUILD)/final/$(DESIGN_TOP).odb \
+	  $(ECO1_DIR)/final/$(DESIGN_TOP).odb $(ECO1_DIR)/touched.txt $(ECO1_DRC_TARGETS)
+	@test -f $(ECO1_OUT)/full/report.json || { echo "eco1-drc-draws: run make eco1-signoff first"; exit 1; }
+	@draws="$(ECO1_OUT)/full"; seed=0; \
+	while ! $(PYTHON) eco/drc_cover.py $(ECO1_DIR)/final/$(DESIGN_TOP).gds $(ECO1_DRC_TARGETS) $$draws \
+	    > $(ECO1_DIR)/drc/cover.txt; do \
+	  if [ $$seed -ge 23 ] || grep -q '^.*: fail' $(ECO1_DIR)/drc/cover.txt; then break; fi; \
+	  batch=""; \
+	  for slot in 1 2 3 4; do \
+	    if [ $$seed -lt 23 ]; then seed=$$((seed + 1)); batch="$$batch $$seed"; fi; \
+	  done; \
+	  echo "eco1-drc-draws: seeds$$batch"; \
+	  for draw in $$batch; do \
+	    signoff run signoff/ssbs_eco1.toml --only drc --seed $$draw -j 3 --out $(ECO1_OUT)/drc-seed$$draw \
+	      > $(ECO1_OUT)/drc-seed$$draw.log 2>&1 & \
+	  done; \
+	  wait; \
+	  for draw in $$batch; do draws="$$draws $(ECO1_OUT)/drc-seed$$draw"; done; \
+	done; \
+	cat $(ECO1_DIR)/drc/cover.txt; \
+	$(PYTHON) eco/drc_cover.py $(ECO1_DIR)/final/$(DESIGN_TOP).gds $(ECO1_DRC_TARGETS) $$draws > /dev/null

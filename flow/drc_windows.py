@@ -44,21 +44,18 @@ def window_tile(path, tile_width, tile_height, columns, rows):
     return max(votes, key=lambda tile: (votes[tile], tile))
 
 
-if len(sys.argv) < 3:
-    sys.exit("usage: python3 flow/drc_windows.py DIE.gds SIGNOFF_OUT [SIGNOFF_OUT ...]")
+def die_grid(path):
+    die = kdb.Layout()
+    die.read(str(path))
+    die_box = die.top_cell().dbbox()
+    columns = math.ceil(die_box.width() / WINDOW_UM)
+    rows = math.ceil(die_box.height() / WINDOW_UM)
+    return die_box, columns, rows, die_box.width() / columns, die_box.height() / rows
 
-die = kdb.Layout()
-die.read(sys.argv[1])
-die_box = die.top_cell().dbbox()
-columns = math.ceil(die_box.width() / WINDOW_UM)
-rows = math.ceil(die_box.height() / WINDOW_UM)
-tile_width = die_box.width() / columns
-tile_height = die_box.height() / rows
 
-covered = set()
-failed = False
-print(f"die {die_box.width():.2f} x {die_box.height():.2f} um, {columns} x {rows} = {columns * rows} windows")
-for folder in map(Path, sys.argv[2:]):
+def drawn_tiles(folder, grid):
+    """The tiles that a sign-off run's DRC drew, and its drc check."""
+    _, columns, rows, tile_width, tile_height = grid
     report = json.loads((folder / "report.json").read_text())
     check = drc_check(report)
     if check is None:
@@ -69,18 +66,37 @@ for folder in map(Path, sys.argv[2:]):
     drawn = {window_tile(path, tile_width, tile_height, columns, rows) for path in windows}
     if len(drawn) != len(windows):
         sys.exit(f"drc_windows: {folder} has {len(windows)} windows on {len(drawn)} tiles")
-    new = drawn - covered
-    covered |= drawn
-    figures = check.get("figures", {})
-    violations = figures.get("drc_violations", {}).get("value")
-    stock = figures.get("drc_stock_markers", {}).get("value")
-    if check["status"] != "pass" or violations != 0:
-        failed = True
-    print(f"{folder.name}: {check['status']}, {len(drawn)} windows ({len(new)} not drawn before), "
-          f"{violations} violations, {stock} stock markers")
-    for item in check.get("items", []):
-        if item["status"] != "pass":
-            print(f"  {item['status']} {item['name']}: {item['text']}")
+    return drawn, check
 
-print(f"windows covered together: {len(covered)} of {columns * rows}")
-sys.exit(1 if failed else 0)
+
+def main():
+    if len(sys.argv) < 3:
+        sys.exit("usage: python3 flow/drc_windows.py DIE.gds SIGNOFF_OUT [SIGNOFF_OUT ...]")
+
+    grid = die_grid(sys.argv[1])
+    die_box, columns, rows = grid[:3]
+
+    covered = set()
+    failed = False
+    print(f"die {die_box.width():.2f} x {die_box.height():.2f} um, {columns} x {rows} = {columns * rows} windows")
+    for folder in map(Path, sys.argv[2:]):
+        drawn, check = drawn_tiles(folder, grid)
+        new = drawn - covered
+        covered |= drawn
+        figures = check.get("figures", {})
+        violations = figures.get("drc_violations", {}).get("value")
+        stock = figures.get("drc_stock_markers", {}).get("value")
+        if check["status"] != "pass" or violations != 0:
+            failed = True
+        print(f"{folder.name}: {check['status']}, {len(drawn)} windows ({len(new)} not drawn before), "
+              f"{violations} violations, {stock} stock markers")
+        for item in check.get("items", []):
+            if item["status"] != "pass":
+                print(f"  {item['status']} {item['name']}: {item['text']}")
+
+    print(f"windows covered together: {len(covered)} of {columns * rows}")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
