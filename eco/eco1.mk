@@ -241,3 +241,9 @@ eco1-drc-draws: $(ECO1_DIR)/final/$(DESIGN_TOP).gds
 	done; \
 	cat $(ECO1_DIR)/drc/cover.txt; \
 	$(PYTHON) eco/drc_cover.py $(ECO1_DIR)/final/$(DESIGN_TOP).gds $(ECO1_DRC_TARGETS) $$draws > /dev/null
+
+# FOUR-STATE RESET
+# The frozen design's reset simulation with the patched register file.
+.PHONY: eco1-reset-xcheck
+eco1-reset-xcheck: $(ECO1_SRC)/design.json
+	OUT=$(ECO1_DIR)/xcheck tests/reset_xcheck.sh $(ECO1_SRC)/rtl
