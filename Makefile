@@ -136,7 +136,8 @@ endif
 
 # SIGN-OFF
 # The full run takes hours and stays out of CI. Every step runs even when an earlier one fails, and the
-# target fails at the end if any did.
+# target fails at the end if any did. The frozen design comes first, then the ECO of release 1.2, which starts
+# only once the frozen design's sign-off has passed (eco/eco1.mk).
 signoff-full: gds
 	signoff run signoff/ssbs.toml --out $(SIGNOFF_OUT)/full
 
@@ -154,7 +155,9 @@ drc-draws: gds
 
 signoff:
 	@failed=""; \
-	for step in gds views views-check signoff-full scan-shift reset-xcheck layout-check slvt-check; do \
+	for step in gds views views-check signoff-full scan-shift reset-xcheck layout-check slvt-check \
+	  eco1-gds eco1-wires eco1-views eco1-views-check eco1-signoff eco1-scan-shift eco1-reset-xcheck \
+	  eco1-boundary-report; do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
