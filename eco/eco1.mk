@@ -113,7 +113,7 @@ $(ECO1_DIR)/route2/inputs.sha256: $(ECO1_DIR)/round2/$(DESIGN_TOP).odb flow/comm
 
 $(ECO1_DIR)/route2/$(DESIGN_TOP).odb: $(ECO1_DIR)/route2/inputs.sha256
 	@mkdir -p $(@D)
-	if [ -s $(ECO1_DIR)/round2/touched.txt ]; then \
+	if grep -q . $(ECO1_DIR)/round2/touched.txt; then \
 	  ECO_PATCH_DIR=$(ECO1_DIR)/round2 STAGE_DIR=$(@D) $(route_turn) openroad -exit -no_splash -threads 8 \
 	    -log $(@D)/log.txt eco/route.tcl > /dev/null; \
 	else \

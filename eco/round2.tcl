@@ -142,7 +142,9 @@ foreach net [$block getNets] {
   }
 }
 set file [open $stage_dir/touched.txt w]
-puts $file [join [lsort $touched] \n]
+foreach name [lsort $touched] {
+  puts $file $name
+}
 close $file
 if {[llength $short]} {
   global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
