@@ -111,74 +111,79 @@ def terminal_count(net):
     return net.getITermCount() + net.getBTermCount()
 
 
-if len(sys.argv) != 4:
-    fail("usage: openroad -python -no_splash -exit eco/wire_check.py BEFORE.odb ROUTED.odb TOUCHED.txt")
-before_path, routed_path, touched_path = sys.argv[1:]
+def main():
+    if len(sys.argv) != 4:
+        fail("usage: openroad -python -no_splash -exit eco/wire_check.py BEFORE.odb ROUTED.odb TOUCHED.txt")
+    before_path, routed_path, touched_path = sys.argv[1:]
 
-try:
-    with open(touched_path) as file:
-        touched = {line.strip() for line in file if line.strip()}
-except OSError as error:
-    fail(f"cannot read {touched_path}: {error}")
+    try:
+        with open(touched_path) as file:
+            touched = {line.strip() for line in file if line.strip()}
+    except OSError as error:
+        fail(f"cannot read {touched_path}: {error}")
 
-_, before_block = load(before_path)
-_, routed_block = load(routed_path)
-before = signal_nets(before_block)
-routed = signal_nets(routed_block)
+    _, before_block = load(before_path)
+    _, routed_block = load(routed_path)
+    before = signal_nets(before_block)
+    routed = signal_nets(routed_block)
 
-unknown = sorted(touched - before.keys() - routed.keys())
-if unknown:
-    fail(f"{len(unknown)} touched nets exist in neither database, first {unknown[0]}")
+    unknown = sorted(touched - before.keys() - routed.keys())
+    if unknown:
+        fail(f"{len(unknown)} touched nets exist in neither database, first {unknown[0]}")
 
-# COMPARISON
-kept = []
-moved = []
-lost = []
-removed = []
-for name, net in sorted(before.items()):
-    if net.getWire() is None:
-        continue
-    if name not in routed:
-        removed.append(name)
-        continue
-    after = routed[name]
-    if after.getWire() is None:
-        lost.append(name)
-    elif geometry(net) == geometry(after):
-        kept.append(name)
-    else:
-        moved.append(name)
+    # COMPARISON
+    kept = []
+    moved = []
+    lost = []
+    removed = []
+    for name, net in sorted(before.items()):
+        if net.getWire() is None:
+            continue
+        if name not in routed:
+            removed.append(name)
+            continue
+        after = routed[name]
+        if after.getWire() is None:
+            lost.append(name)
+        elif geometry(net) == geometry(after):
+            kept.append(name)
+        else:
+            moved.append(name)
 
-new = sorted(routed.keys() - before.keys())
-unrouted = sorted(name for name in (touched | set(new)) & routed.keys()
-                  if routed[name].getWire() is None and terminal_count(routed[name]) >= 2)
-moved_untouched = [name for name in moved if name not in touched]
-lost_untouched = [name for name in lost if name not in touched]
-removed_untouched = [name for name in removed if name not in touched]
+    new = sorted(routed.keys() - before.keys())
+    unrouted = sorted(name for name in (touched | set(new)) & routed.keys()
+                      if routed[name].getWire() is None and terminal_count(routed[name]) >= 2)
+    moved_untouched = [name for name in moved if name not in touched]
+    lost_untouched = [name for name in lost if name not in touched]
+    removed_untouched = [name for name in removed if name not in touched]
 
-print(f"signal nets before         {len(before)}")
-print(f"signal nets after          {len(routed)}")
-print(f"touched nets listed        {len(touched)}")
-print(f"new nets                   {len(new)}")
-print(f"kept exactly               {len(kept)}")
-print(f"rerouted, touched          {len(moved) - len(moved_untouched)}")
-print(f"rerouted, not touched      {len(moved_untouched)}")
-print(f"wires lost, not touched    {len(lost_untouched)}")
-print(f"removed, not touched       {len(removed_untouched)}")
-print(f"touched or new, unrouted   {len(unrouted)}")
+    print(f"signal nets before         {len(before)}")
+    print(f"signal nets after          {len(routed)}")
+    print(f"touched nets listed        {len(touched)}")
+    print(f"new nets                   {len(new)}")
+    print(f"kept exactly               {len(kept)}")
+    print(f"rerouted, touched          {len(moved) - len(moved_untouched)}")
+    print(f"rerouted, not touched      {len(moved_untouched)}")
+    print(f"wires lost, not touched    {len(lost_untouched)}")
+    print(f"removed, not touched       {len(removed_untouched)}")
+    print(f"touched or new, unrouted   {len(unrouted)}")
 
-faults = [
-    ("rerouted, not touched", moved_untouched),
-    ("wires lost, not touched", lost_untouched),
-    ("removed, not touched", removed_untouched),
-    ("touched or new, unrouted", unrouted),
-]
-failed = False
-for title, names in faults:
-    for name in names[:20]:
-        print(f"  {title}: {name}")
-    if len(names) > 20:
-        print(f"  {title}: {len(names) - 20} more")
-    failed |= bool(names)
-print("FAIL" if failed else "PASS")
-sys.exit(1 if failed else 0)
+    faults = [
+        ("rerouted, not touched", moved_untouched),
+        ("wires lost, not touched", lost_untouched),
+        ("removed, not touched", removed_untouched),
+        ("touched or new, unrouted", unrouted),
+    ]
+    failed = False
+    for title, names in faults:
+        for name in names[:20]:
+            print(f"  {title}: {name}")
+        if len(names) > 20:
+            print(f"  {title}: {len(names) - 20} more")
+        failed |= bool(names)
+    print("FAIL" if failed else "PASS")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()

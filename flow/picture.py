@@ -28,6 +28,24 @@ config.produce_fills = False
 layout = db.Layout()
 layout.read(def_path, options)
 
+# MARKS
+# PICTURE_MARKS names a file of boxes in um (kind, name, x0, y0, x1, y1, as eco/drc_targets.py writes them).
+# Its cells are drawn on a layer of their own, widened so that a single cell shows at the picture's scale.
+marks_path = os.environ.get("PICTURE_MARKS")
+if marks_path:
+    mark_layer = layout.layer(db.LayerInfo(1000, 0, "MARK"))
+    top = layout.top_cell()
+    marked = 0
+    with open(marks_path) as file:
+        for line in file:
+            kind, name, x0, y0, x1, y1 = line.rstrip("\n").split("\t")
+            if kind != "cell":
+                continue
+            top.shapes(mark_layer).insert(db.DBox(float(x0), float(y0), float(x1), float(y1)).enlarged(1.0, 1.0))
+            marked += 1
+    if not marked:
+        sys.exit(f"flow/picture.py: {marks_path} marks no cell")
+
 # RENDERING
 view = lay.LayoutView()
 view.set_config("background-color", "#000000")
@@ -42,6 +60,7 @@ styles = [
     ("OUTLINE", 0x4a5a78, 0x2a3450, 0),
     ("M5", 0xc08030, 0xc08030, 5),
     ("PLACEMENT_BLK", 0xd04040, 0xd04040, 3),
+    ("MARK", 0x40ff40, 0x40ff40, 0),
 ]
 view.clear_layers()
 for name, frame, fill, dither in styles:
