@@ -147,7 +147,7 @@ A clean clone of commit 5f8dcea (the sorted views of 78543fe, with records and d
    SLVT CHECK PASS: 5788 of 81523 cells are SLVT (7.1%, at most 35%) in build/ssbs/final/ssbs.odb
    make signoff: every step passed
 
-``signoff run signoff/ssbs.toml --release --out build/signoff/release`` on its database then ended ``SIGNOFF PASS ssbs: 30 passed; not applicable: frozen, antenna, levels, faults``, with ``record`` passing against release 1.1's record. ``--release`` and ``--record`` cannot be given together, so the record is renewed in a run of its own (section Record).
+``signoff run signoff/ssbs.toml --release --out build/signoff/release`` on its database then ended ``SIGNOFF PASS ssbs: 30 passed; not applicable: frozen, antenna, levels, faults``, with ``record`` passing against release 1.1's record. ``--release`` and ``--record`` cannot be given together, so ``signoff run signoff/ssbs.toml --record`` then ran on the same database (SIGNOFF PASS, 29 passed with ``record`` not applicable) and renewed ``runs/signoff.csv`` with release 1.1.1's figures: setup slack 5.043 ps, hold slack 6.573 ps, power 23.9065 mW, wire length 531,870 um, cell area 11,388.2 um2, 58,541 timed endpoints.
 
 Its build against the release run of 883c6ff, with ``make digest-compare``: 18 of 18 stages equal, from synthesis to the final stage, with the database files differing in their bytes from global route on. Against the candidate build (C): 18 of 18 stages equal. The final DEF and netlist are byte-equal to those of 883c6ff's run, the SPEF differs only in its ``*DATE`` line, all five committed views equal the built ones byte for byte, and KLayout's ``strmcmp`` finds the GDS files of the two release runs, and of the candidate build, equal (the files differ in their bytes, which hold the time they were written). The figures equal those of 883c6ff's run but for the RTL simulation's runtime.
 

@@ -1,15 +1,15 @@
 name,figure,value
 ssbs,bench_segments_per_sample,72
-ssbs,cell_area_um2,11388.4
+ssbs,cell_area_um2,11388.2
 ssbs,core_area_um2,49386
 ssbs,die_area_um2,51441.2
 ssbs,excepted_endpoints,25520
 ssbs,exceptions,11
-ssbs,hold_slack_ns,0.007968
+ssbs,hold_slack_ns,0.006573
 ssbs,max_delays_ns,6.9042
 ssbs,period_ns,0.9042
-ssbs,power_mw,23.9103
-ssbs,setup_slack_ns,0.01415
+ssbs,power_mw,23.9065
+ssbs,setup_slack_ns,0.005043
 ssbs,synth_cells,75159
-ssbs,timed_endpoints,58573
-ssbs,wire_length_um,534833
+ssbs,timed_endpoints,58541
+ssbs,wire_length_um,531870

@@ -85,7 +85,6 @@ Same function, outline, pins, macros, RTL, constraints and margins as release 1.
 The build now equals the clean rebuild of release 1.1's stage inputs that the release failed on, figure for figure (global route 658,756 um, setup -6.8 ps, 218 hold buffers; detailed route +20.1 ps; ECO rounds 587, 6 and 211 hold buffers; sign-off setup +5.0 ps, hold +6.6 ps), which suggests that the rebuild's tree flipped the cells as the new session does (its databases are not on this machine). So against release 1.1 the setup slack fell from 14.2 to 5.0 ps and the hold slack from 8.0 to 6.6 ps, and the committed timing models are new; the abstract is unchanged.
 
 Open or not run:
-- `runs/signoff.csv` is still release 1.1's record; the release run's figures lie within its tolerance (`record` passed), and the record is renewed in a sign-off run of its own (section Release run of the record).
 - The ECO rounds' 8 ps hold margin is not held at sign-off: 6.6 ps on the scan link from lane 10 to lane 7, which the second round had at +9.5 ps and its route took 2.9 ps from by rerouting the link and three clock nets that the round did not touch (runs/release_1_1_1.rst, section Hold margin). Not fixed in this release.
 - The hold-buffer cap is missed by 16 (3,516 against 3,500).
 - The global-route and later database files differ in their bytes between runs that agree in every part of the digest; the command that orders those objects differently was not found (listed with a `tool:` reason in runs/release_1_1_1.rst).
