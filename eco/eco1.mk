@@ -76,11 +76,14 @@ eco1-base-check: $(ECO1_DIR)/base/check.txt
 # stitched into two scan chains. Only the nets whose pins changed lose their wires (touched.txt).
 $(ECO1_DIR)/patch/inputs.sha256: $(FLOW_BUILD)/final/$(DESIGN_TOP).odb $(FLOW_BUILD)/final/$(DESIGN_TOP).spef \
   $(FLOW_BUILD)/scan_stitch/scan_chains.txt $(ECO1_DIR)/base/check.txt flow/common.tcl eco/patch.tcl \
-  eco/patch_procs.tcl eco/patch_timing.tcl $(SDC_FILES) FORCE
+  eco/patch_procs.tcl eco/patch_timing.tcl eco/patch_clear.py eco/wire_check.py $(SDC_FILES) FORCE
 	$(stamp)
 
 $(ECO1_DIR)/patch/$(DESIGN_TOP).odb: $(ECO1_DIR)/patch/inputs.sha256
 	STAGE_DIR=$(@D) openroad -exit -no_splash -threads 4 -log $(@D)/log.txt eco/patch.tcl > /dev/null
+	openroad -python -no_splash -exit eco/patch_clear.py $(FLOW_BUILD)/final/$(DESIGN_TOP).odb $@ \
+	  $(@D)/touched.txt > $(@D)/clear.txt || { cat $(@D)/clear.txt; rm -f $@; exit 1; }
+	@tail -n 1 $(@D)/clear.txt
 
 .PHONY: eco1-patch
 eco1-patch: $(ECO1_DIR)/patch/$(DESIGN_TOP).odb
