@@ -133,3 +133,33 @@ Each fault below was shown on Plan with a concrete failing case, and Plan was ch
      - Detailed placement, scan stitch and the tree mirror cells in a session of their own that only reads the database (``flow/mirror_cells.tcl``), since ``optimize_mirroring`` in the tree stage's session flipped different cells from run to run. ``make digest-compare`` compares two builds stage by stage.
      - ``make stage-digests`` and ``make digest-compare`` between two builds of one commit, and ``tests/digest_selftest.sh``, which fails the comparison on a moved flip-flop (in ``make ci``)
      - met. Three builds (the release runs of 5f8dcea and 883c6ff and the candidate build) equal by digest at all 18 stages; the release run of 5f8dcea passed ``rebuilt`` with the sorted views, and its DEF, netlist and views are byte-equal to 883c6ff's run (runs/release_1_1_1.rst)
+   * - R2-1
+     - The release 1.2 plan let the new flops hang on an existing clock gate, but the register file has none, so the nearest gate belongs to a data unit. After ``rst_n`` with no slot in flight that gate stays shut, ``ERROR`` and its enable keep their power-up values, and a strobe before priming never sets ``ERROR``. Scan shift opens every gate and would hide it.
+     - high
+     - The new flops hang on the free-running leaf that clocks ``done``, ``irq`` and the sticky bits, and the patch stage stops if the clock path it picks passes a clock gate.
+     - ``make eco1-reset-xcheck`` (four-state reset with the patched register file), ``gatesim`` of ``signoff/ssbs_eco1.toml`` with ``error_strobes`` (early strobes), and the patch stage's clock check
+     - met on the candidate build: reset simulation and gatesim pass; the clock check stopped with FLW-0202 when pointed at a register behind ``g_bank[8].u_bank.u_word_gate.u_icg``
+   * - R2-2
+     - Only ``equiv`` and ``rtl`` were planned as proof, and both compare the netlist with the patched RTL. The release 1.1 bench knows nothing of ``ERROR``, so it passes a wrong patch (``ERROR`` set by ``COEF_BUSY``, cleared by a write in the cycle of an event, ``irq`` a cycle early).
+     - high
+     - The interface, bench and bench runs change with the RTL, as ``eco/bench.patch`` beside ``eco/rtl.patch``, with directed tests of each case within the twelve runs.
+     - ``error_irq``, ``error_strobes`` and ``error_resets``; bench, coverage and mutants of the patched copy in CI (``make eco1-function``)
+     - met: all twelve runs pass on the patched copy, and nine wrong register files (each case above among them) each failed at least one run
+   * - R2-3
+     - ``[frozen]`` compares the ECO with the database that it started from, so an ECO on a rebuild that differs from the signed-off release (another machine, or an ECO route that fell back to a full route) still passes.
+     - high
+     - The base is release 1.1.1, whose build repeats. ``make eco1-base-check`` needs the frozen design's sign-off to pass, its views to equal the committed ones and each stage's digest to equal ``eco/base_digest.tsv`` from release 1.1.1's release build, before the patch runs.
+     - ``make eco1-base-check``; ``tests/base_check_selftest.sh`` in ``make ci``
+     - met: 18 of 18 stages equal on the candidate build; the check failed on a moved flip-flop and on a failing frozen sign-off
+   * - R2-4
+     - One repair round on estimated wires leaves a new hold path at about +4 ps after extraction, and release 1.1's ECO routes rerouted untouched nets and took 5 to 9 ps of hold from them, which a repair limited to new paths cannot restore.
+     - high
+     - New paths are repaired to 12 ps at FF, with a second round after extraction below 8 ps. The ECO route holds every kept wire as ``FIXED`` and joins the router's pin splits (``eco/route.tcl``), and ``make eco1-wires`` fails on any rerouted net outside the touched list.
+     - ``make eco1-wires``; ``eco/round2.tcl``; ``make eco1-boundary-report`` against the base's figures
+     - partly met: 0 untouched nets rerouted and every new path at least +13.6 ps of hold after extraction; the boundary comparison failed (section Boundary of runs/release_1_2.rst)
+   * - R2-5
+     - The sign-off DRC draws a fifth of the windows by seed, and with the same seed it draws the windows that release 1.1 passed, so a spacing error in the patch could still give SIGNOFF PASS.
+     - medium
+     - Further seeds run until every window holding a new cell or a touched wire has been drawn, at most 24 draws, and the record lists the windows and seeds.
+     - ``make eco1-drc-draws``
+     - see runs/release_1_2.rst, section DRC
