@@ -118,6 +118,7 @@ Known weaknesses:
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/flow.mk` |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `views/` | the abstract LEF and the late and early SS and FF timing models, written by `make views` |
+| `eco/` | release 1.2's ECO: RTL and bench patches, base digest, and the patch, route, second-round and final scripts |
 | `doc/` | specification (`plan.rst`), interface, design review |
 | `runs/` | run table, run records and layout pictures |
 
@@ -127,7 +128,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's self-checks, the quantizer and rotator unit benches, `signoff run signoff/ssbs.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, the floorplan check, and the stage-digest self-test. `make signoff` builds the block to GDS, writes the hand-off views, and runs the full `signoff` run and the project's own checks on the final database (timing models, scan shift, layout check, SLVT share, four-state reset). From an empty build folder it took 2 h 33 min on the 15-core machine of the sixth pass, with the tree and global route at eight threads and the detailed routes at twelve, and runs outside CI; the release 1.1 build's stages took about 2 h 10 min (tree 689 s, detailed route 1,664 s, ECO routes 1,216 and 1,198 s) before the sign-off run. Other targets: `make bench` (all twelve bench runs), `make bench16` (the same runs at 16 lanes on `tests/cases/l16`), `make unit`, `make cases`, `make synth`, `make place`, `make detail_place`, `make scan_stitch`, the project's own checks `make scan-shift`, `make reset-xcheck`, and `make floorplan-check`, `make eco-wires` (signal nets that the ECO route kept, rerouted or added, against the ECO stage's starting database) `make drc-draws` (four more seeds of the DRC deck side by side, and the windows that they and the main run covered together), `make views-check`, `make pin-table` (the pin tables of the integration notes, from the abstract), `make boundary-report` (clock latencies, port-register skew and port slack at SS and FF on the final database), `make unit-cells` (cells by unit after synthesis), `make region-density` (cell density of each floorplan region after global route) `make hold-trace` (the hold buffers of the tree round, and of the first ECO round where its database exists, traced to the pins they serve and timed at FF without them) `make power-shares` (a sign-off run's `power/instances.tsv` summed by hold buffers, clock tree, SRAMs, registers and other cells), `make hold-loss` (what an ECO round's route took from hold, `LOSS_ROUND=eco2` or `eco`), and `make stage-digests` with `make digest-compare OTHER=<other build>/ssbs` (two builds compared stage by stage). `make ci` also runs `tests/digest_selftest.sh` on the placed database.
+It runs the model's self-checks, the quantizer and rotator unit benches, `signoff run signoff/ssbs.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, the floorplan check, and the stage-digest self-test. `make signoff` builds the block to GDS, writes the hand-off views, and runs the full `signoff` run and the project's own checks on the final database (timing models, scan shift, layout check, SLVT share, four-state reset). From an empty build folder it took 2 h 33 min on the 15-core machine of the sixth pass, with the tree and global route at eight threads and the detailed routes at twelve, and runs outside CI; the release 1.1 build's stages took about 2 h 10 min (tree 689 s, detailed route 1,664 s, ECO routes 1,216 and 1,198 s) before the sign-off run. Other targets: `make bench` (all twelve bench runs), `make bench16` (the same runs at 16 lanes on `tests/cases/l16`), `make unit`, `make cases`, `make synth`, `make place`, `make detail_place`, `make scan_stitch`, the project's own checks `make scan-shift`, `make reset-xcheck`, and `make floorplan-check`, `make eco-wires` (signal nets that the ECO route kept, rerouted or added, against the ECO stage's starting database) `make drc-draws` (four more seeds of the DRC deck side by side, and the windows that they and the main run covered together), `make views-check`, `make pin-table` (the pin tables of the integration notes, from the abstract), `make boundary-report` (clock latencies, port-register skew and port slack at SS and FF on the final database), `make unit-cells` (cells by unit after synthesis), `make region-density` (cell density of each floorplan region after global route) `make hold-trace` (the hold buffers of the tree round, and of the first ECO round where its database exists, traced to the pins they serve and timed at FF without them) `make power-shares` (a sign-off run's `power/instances.tsv` summed by hold buffers, clock tree, SRAMs, registers and other cells), `make hold-loss` (what an ECO round's route took from hold, `LOSS_ROUND=eco2` or `eco`), and `make stage-digests` with `make digest-compare OTHER=<other build>/ssbs` (two builds compared stage by stage). `make ci` also runs `tests/digest_selftest.sh` and `tests/base_check_selftest.sh` on the placed database, and `make eco1-function` (bench, coverage and mutants of release 1.2's patched copy).
+
+Release 1.2's ECO (`eco/eco1.mk`): `make eco1-src` (the patched copy in `build/eco1/src`), `make eco1-synth`, `make eco1-base-check`, `make eco1-patch`, `make eco1-route` (route, second round, second route), `make eco1-final`, `make eco1-gds`, `make eco1-wires`, `make eco1-views` and `make eco1-views-check`, `make eco1-signoff`, `make eco1-scan-shift`, `make eco1-reset-xcheck`, `make eco1-boundary-report` and `make eco1-drc-draws`. `make signoff` runs the ECO's steps after the frozen design's.
 
 ## Tools
 
