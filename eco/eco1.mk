@@ -217,7 +217,8 @@ eco1-boundary-report: $(ECO1_DIR)/final/$(DESIGN_TOP).odb boundary-report
 # DRC DRAWS
 # The sign-off deck draws a fifth of the windows by seed. Further seeds run, four at a time, until every
 # window that holds a new or resized cell or a wire of a touched net has been drawn, or 24 draws in all
-# with the sign-off run's own. eco/drc_cover.py lists the windows and any not drawn.
+# with the sign-off run's own. eco/drc_cover.py lists the windows and any not drawn. A seed whose report is
+# newer than the GDS is not drawn again.
 ECO1_DRC_TARGETS := $(ECO1_DIR)/drc/targets.txt
 
 .PHONY: eco1-drc-draws
@@ -236,6 +237,8 @@ eco1-drc-draws: $(ECO1_DIR)/final/$(DESIGN_TOP).gds
 	  done; \
 	  echo "eco1-drc-draws: seeds$$batch"; \
 	  for draw in $$batch; do \
+	    if [ $(ECO1_OUT)/drc-seed$$draw/report.json -nt $(ECO1_DIR)/final/$(DESIGN_TOP).gds ]; then \
+	      echo "eco1-drc-draws: seed $$draw drawn on this GDS already"; continue; fi; \
 	    signoff run signoff/ssbs_eco1.toml --only drc --seed $$draw -j 3 --out $(ECO1_OUT)/drc-seed$$draw \
 	      > $(ECO1_OUT)/drc-seed$$draw.log 2>&1 & \
 	  done; \
