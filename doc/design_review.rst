@@ -138,7 +138,7 @@ Each fault below was shown on Plan with a concrete failing case, and Plan was ch
      - high
      - The new flops hang on the free-running leaf that clocks ``done``, ``irq`` and the sticky bits, and the patch stage stops if the clock path it picks passes a clock gate.
      - ``make eco1-reset-xcheck`` (four-state reset with the patched register file), ``gatesim`` of ``signoff/ssbs_eco1.toml`` with ``error_strobes`` (early strobes), and the patch stage's clock check
-     - met on the candidate build: reset simulation and gatesim pass; the clock check stopped with FLW-0202 when pointed at a register behind ``g_bank[8].u_bank.u_word_gate.u_icg``
+     - met on both ECO layouts: reset simulation and gatesim pass; the clock check stopped with FLW-0202 when pointed at a register behind ``g_bank[8].u_bank.u_word_gate.u_icg``
    * - R2-2
      - Only ``equiv`` and ``rtl`` were planned as proof, and both compare the netlist with the patched RTL. The release 1.1 bench knows nothing of ``ERROR``, so it passes a wrong patch (``ERROR`` set by ``COEF_BUSY``, cleared by a write in the cycle of an event, ``irq`` a cycle early).
      - high
@@ -150,16 +150,16 @@ Each fault below was shown on Plan with a concrete failing case, and Plan was ch
      - high
      - The base is release 1.1.1, whose build repeats. ``make eco1-base-check`` needs the frozen design's sign-off to pass, its views to equal the committed ones and each stage's digest to equal ``eco/base_digest.tsv`` from release 1.1.1's release build, before the patch runs.
      - ``make eco1-base-check``; ``tests/base_check_selftest.sh`` in ``make ci``
-     - met: 18 of 18 stages equal on the candidate build; the check failed on a moved flip-flop and on a failing frozen sign-off
+     - met: 18 of 18 stages equal on the candidate build and on a build from an empty folder on a replaced machine; the check failed on a moved flip-flop and on a failing frozen sign-off
    * - R2-4
      - One repair round on estimated wires leaves a new hold path at about +4 ps after extraction, and release 1.1's ECO routes rerouted untouched nets and took 5 to 9 ps of hold from them, which a repair limited to new paths cannot restore.
      - high
      - New paths are repaired to 12 ps at FF, with a second round after extraction below 8 ps. The ECO route holds every kept wire as ``FIXED`` and joins the router's pin splits (``eco/route.tcl``), and ``make eco1-wires`` fails on any rerouted net outside the touched list.
      - ``make eco1-wires``; ``eco/round2.tcl``; ``make eco1-boundary-report`` against the base's figures
-     - partly met: 0 untouched nets rerouted and every new path at least +13.6 ps of hold after extraction; the boundary comparison failed (section Boundary of runs/release_1_2.rst)
+     - partly met on the second ECO layout: 0 untouched nets rerouted, every new path at least +13.7 ps of hold after extraction, and the boundary report's comparison passes within 0.5 ps; the timing models miss 0.5 ps on ``scan_out[13]`` (9.1 ps, a touched net) and ``scan_in[14]`` (0.69 ps) (runs/release_1_2.rst, section Boundary)
    * - R2-5
      - The sign-off DRC draws a fifth of the windows by seed, and with the same seed it draws the windows that release 1.1 passed, so a spacing error in the patch could still give SIGNOFF PASS.
      - medium
      - Further seeds run until every window holding a new cell or a touched wire has been drawn, at most 24 draws, and the record lists the windows and seeds.
      - ``make eco1-drc-draws``
-     - see runs/release_1_2.rst, section DRC
+     - not met yet: five draws (the sign-off run's and seeds 1 to 4) passed with 0 violations and covered 18 of the 33 windows that hold a new cell or a touched wire (runs/release_1_2.rst, section DRC windows)

@@ -376,3 +376,23 @@ One row per flow run that decided something. Slack is setup at SS (0.63 V, 100 C
      - 0 router markers; drc 0 on 109 of 544 windows
      - 11,388 (sign-off's cell area)
      - release_1_1_1.rst
+   * - eco1-1 (not signed off)
+     - before 88aa4f2
+     - release 1.2 ECO on the candidate build of release 1.1.1: patch, route of 49 nets, second round, final, GDS, views; signoff run signoff/ssbs_eco1.toml FAIL at frozen (fill excepted), lvs (3 shorts) and routing (M2 shorts), record (no rows)
+     - +5.0 (final), +5.04 (sign-off)
+     - 0
+     - +6.6 (final), +6.57 (sign-off); new paths at least +13.6 after extraction
+     - 0
+     - 0 router markers; drc on the sign-off draw only
+     - 11,388 (sign-off's cell area)
+     - release_1_2.rst
+   * - eco1-2 (not released)
+     - 8b602d9
+     - make signoff from an empty build folder: frozen design SIGNOFF PASS, base check 18 of 18 stages equal; ECO patch, route of 55 nets, second round (nothing to repair), final, GDS, views; signoff run signoff/ssbs_eco1.toml failed at record only (no rows), then signoff run --record SIGNOFF PASS (30 passed; record written)
+     - +5.0 (final), +5.04 (sign-off)
+     - 0
+     - +6.6 (final), +6.57 (sign-off); new paths at least +13.7 after extraction; 3,516 + 1 hold buffers
+     - 0
+     - 0 router markers; drc 0 on five draws, 18 of 33 ECO windows
+     - 11,391 (sign-off's cell area)
+     - release_1_2.rst

@@ -13,3 +13,18 @@ ssbs,setup_slack_ns,0.005043
 ssbs,synth_cells,75159
 ssbs,timed_endpoints,58541
 ssbs,wire_length_um,531870
+ssbs_eco1,bench_segments_per_sample,72
+ssbs_eco1,cell_area_um2,11391
+ssbs_eco1,cells_changed,24
+ssbs_eco1,core_area_um2,49386
+ssbs_eco1,die_area_um2,51441.2
+ssbs_eco1,excepted_endpoints,25528
+ssbs_eco1,exceptions,11
+ssbs_eco1,hold_slack_ns,0.006573
+ssbs_eco1,max_delays_ns,6.9042
+ssbs_eco1,period_ns,0.9042
+ssbs_eco1,power_mw,23.9108
+ssbs_eco1,setup_slack_ns,0.005039
+ssbs_eco1,synth_cells,74380
+ssbs_eco1,timed_endpoints,58551
+ssbs_eco1,wire_length_um,532339

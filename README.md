@@ -6,7 +6,7 @@ Mohaka-SSBS is the FR2 SSB beam-sweep synchronizer of an mmWave handset modem, b
 
 Release 1.1.1 (commit 5f8dcea) is the signed-off release, and makes the build repeat (runs/release_1_1_1.rst). Its release run is a clean clone of 5f8dcea with an empty build folder, under `env -i` with an empty HOME and the locked limits beside it: `make signoff` ran once (2 h 40 min, every step passed, SIGNOFF PASS) and `signoff run signoff/ssbs.toml --release` on its database ended SIGNOFF PASS. Its 18 stages equal, by digest, those of the release run of 883c6ff and of the candidate build, its DEF and netlist are byte-equal to those of 883c6ff's run, and `strmcmp` finds the two GDS files equal. Release 1.1 (commit 8408f38, runs/release_1_1.rst) is superseded: a clean rebuild of its stage inputs left its build at global route and failed `rebuilt` on all four timing models, because the detailed placer's mirroring flipped a few different cells from run to run in the tree stage, so its published database and views cannot be built again from its commit. Release 1.0 is commit 7e83910 (runs/release_1_0.rst) and stays buildable from it.
 
-Release 1.2 (an error interrupt, made as an ECO on release 1.1.1's routed database) is in progress and not released; section Release 1.2 says what stands.
+Release 1.2 (an error interrupt, made as an ECO on release 1.1.1's routed database) is in progress and not released: its ECO has been built and signed off in a working build, but its release run has not been run. Section Release 1.2 says what stands.
 
 RTL freeze is declared at commit 7c42895, the last commit that changed `rtl/` before the freeze. One change has been made since: the register bridge's compute half now stays in reset until the compute reset's release in `cfg_clk` has been seen in `clk`, because the `rst_short` bench test showed a held write performed twice after a short `rst_n` pulse (review item DR-14). Releases 1.1 and 1.1.1 change no RTL and no constraint. The outline is fixed at a 314.28 x 157.14 um core (582 rows, 2:1) inside a 318.60 x 161.46 um die (51,441.2 um2), which holds the routed cells, taps and macros at 52.2%.
 
@@ -89,6 +89,23 @@ Open or not run:
 - The hold-buffer cap is missed by 16 (3,516 against 3,500).
 - The global-route and later database files differ in their bytes between runs that agree in every part of the digest; the command that orders those objects differently was not found (listed with a `tool:` reason in runs/release_1_1_1.rst).
 - Release 1.1's open items stand: lane check skew, clock skew above the plan's 60 ps (78.0 ps), DRC windows (109 of 544 in this release's run), typical-only SRAM views, random runs for 916 registers in the RTL comparison, four mutants argued equivalent.
+
+## Release 1.2 (in progress)
+
+Release 1.2 adds an error interrupt (Interface, section Error interrupt) as an ECO on release 1.1.1's routed database: `IRQ_STATUS` bit 1 `ERROR` is set by every overrun, early strobe and window strobe, `IRQ_ENABLE` bit 1 lets it raise `irq`, and nothing else changes. The frozen design keeps its RTL, constraints, testbench and stage scripts; the change is in `eco/` (runs/release_1_2.rst).
+
+What stands, from `make signoff` in this checkout at commit 8b602d9 on an empty build folder (run "eco1-2" in runs/runs.rst):
+
+- The frozen design rebuilt and signed off (SIGNOFF PASS), and `make eco1-base-check` found all 18 stages equal by digest to release 1.1.1's release build, which ran on an earlier machine of the same kind.
+- The patch adds 24 cells (two scan flops on the free-running leaf of `done`, 21 gates, one hold cell) and removes, resizes or moves no base cell. The route routed the 55 touched nets over the kept wires of 83,259 others with 0 markers, and `make eco1-wires` found no untouched net rerouted.
+- New paths hold at least 13.7 ps at FF after extraction, so the second round changed nothing; the whole design keeps setup +5.0 ps at SS and hold +6.6 ps at FF.
+- `signoff run signoff/ssbs_eco1.toml` passed every check but `record`, which had no rows; `signoff run signoff/ssbs_eco1.toml --record` on the same database then wrote them and ended SIGNOFF PASS (30 passed; frozen, equiv, rtl, gatesim, lvs, routing and goals among them: 24 cells added, 0 moved). Setup +5.04 ps at SS, hold +6.57 ps at FF, power 23.911 mW at TT against the base's 23.906 mW, scan shift and four-state reset pass on the ECO.
+
+Open or not run:
+- Release 1.2 is not released: its release run (one clean `make signoff` of one commit, then `signoff run signoff/ssbs_eco1.toml --release`) has not been run.
+- Boundary: `make eco1-boundary-report` passes (every row within 0.4 ps of the base but the interrupt's), but the committed release 1.2 timing models differ from release 1.1.1's by more than 0.5 ps on two pins: `scan_out[13]` by up to 9.1 ps at SS, because the patch's address decode loads and reroutes the output net of `acc_addr[8]_flop`, the last flop of chain 13, and `scan_in[14]` by up to 0.69 ps (runs/release_1_2.rst, section Boundary). The fix for the first, decoding from the base inverter that the flop already drives, is not built.
+- DRC: five draws on the ECO GDS (the sign-off run's and seeds 1 to 4) passed with 0 violations and covered 18 of the 33 windows that hold a new cell or a touched wire; the other 15 have not been drawn.
+- The tool items of release 1.1.1 were tried again on this machine: two global-route runs from one tree database again gave database files that differ in their bytes with every part of the digest equal, and two `write_timing_model` sessions on one final database wrote byte-equal models, so the arc order seen between two builds follows the databases' byte difference (runs/release_1_2.rst, section Tool items).
 
 ## State of the flow
 
