@@ -269,7 +269,7 @@ Tool items
 Release 1.1.1 left two items with a ``tool:`` reason (runs/release_1_1_1.rst). Both were tried again on the replaced machine.
 
 - Global route: the global-route stage ran twice from one tree database at its eight threads, once in this checkout's build and once in a second build folder that held copies of the stages up to the tree. The two reports are equal but for their runtime, and every part of the stage digest agrees, while the database files still differ (87,143,054 against 87,143,026 bytes, first at byte 539,020). The item stands: ``tool:`` OpenROAD's global-route stage writes databases that differ in their bytes between runs from one database whose every digested part agrees.
-- Timing models: two sessions of ``flow/views.tcl`` cut off after ``write_timing_model`` (the arcs not sorted), at ``ss_late`` on this build's final database, wrote byte-equal models, with the arcs of ``rst_n`` in the order ``cfg_clk``, ``clk``, ``cfg_clk``, ``clk``. The different order seen in release 1.1.1 came from two builds whose final databases differ in their bytes, so it follows the item above; the views still sort the arcs, and the item stands with it.
+- Timing models: two sessions of ``flow/views.tcl`` cut off after ``write_timing_model`` (the arcs not sorted), at ``ss_late`` on this build's final database, wrote byte-equal models, with the arcs of ``rst_n`` in the order ``cfg_clk``, ``clk``, ``cfg_clk``, ``clk``. The different order seen in release 1.1.1 came from two builds whose final databases differ in their bytes, which suggests that it follows the item above (not traced in the tool); the views still sort the arcs, and the item stands with it.
 
 What failed or went unchecked
 -----------------------------
