@@ -162,4 +162,4 @@ Each fault below was shown on Plan with a concrete failing case, and Plan was ch
      - medium
      - Further seeds run until every window holding a new cell or a touched wire has been drawn, at most 24 draws, and the record lists the windows and seeds.
      - ``make eco1-drc-draws``
-     - not met yet: five draws (the sign-off run's and seeds 1 to 4) passed with 0 violations and covered 18 of the 33 windows that hold a new cell or a touched wire (runs/release_1_2.rst, section DRC windows)
+     - not met yet: nine draws (the sign-off run's and seeds 1 to 8) passed with 0 violations and covered 21 of the 33 windows that hold a new cell or a touched wire (runs/release_1_2.rst, section DRC windows)

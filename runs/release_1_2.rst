@@ -254,9 +254,13 @@ The sign-off deck draws a fifth of the die's 544 windows of 10 um per seed. ``ec
    drc-seed2: pass, 0 violations, 4 more ECO windows drawn, 17 of 33 so far
    drc-seed3: pass, 0 violations, 1 more ECO windows drawn, 18 of 33 so far
    drc-seed4: pass, 0 violations, 0 more ECO windows drawn, 18 of 33 so far
-   DRC COVER FAIL: 18 of 33 ECO windows drawn
+   drc-seed5: pass, 0 violations, 0 more ECO windows drawn, 18 of 33 so far
+   drc-seed6: pass, 0 violations, 0 more ECO windows drawn, 18 of 33 so far
+   drc-seed7: pass, 0 violations, 2 more ECO windows drawn, 20 of 33 so far
+   drc-seed8: pass, 0 violations, 1 more ECO windows drawn, 21 of 33 so far
+   DRC COVER FAIL: 21 of 33 ECO windows drawn
 
-Each draw took about 43 minutes beside the sign-off runs. The 15 windows not drawn lie at x 179 to 239 um, y 104 to 152 um, north of the patch, where the touched address and reset nets run; two of them hold new cells.
+Seeds 5 to 8 ran the same way, beside the record run and a CI run. Each draw took about 43 minutes with other runs beside it. Nine of the 24 draws have run; the other 15 were not run in the time left. The 12 windows not drawn lie at x 179 to 239 um, y 123 to 152 um, north of the patch, where the touched address and reset nets run; two of them, (21, 13) and (22, 13), hold new cells. ``make eco1-drc-draws`` is written to reuse a seed whose report is newer than the GDS and go on from seed 9; it has not been run since that change.
 
 Clock skew of the base
 ----------------------
@@ -276,7 +280,7 @@ What failed or went unchecked
 
 - Release 1.2 is not released. Its release run, one clean ``make signoff`` of one commit with an empty build folder and the lock beside it, followed by ``signoff run signoff/ssbs_eco1.toml --release``, has not been run. The second layout was built in this checkout's build folder, which started empty, by ``make signoff`` at commit 8b602d9; the checkout was not advanced during that run, but the run is not a release run, and its ``make signoff`` ended with ``eco1-signoff`` failed on ``record`` alone.
 - The boundary target is missed in the views on ``scan_out[13]`` (up to 9.1 ps at SS) and ``scan_in[14]`` (up to 0.69 ps); the boundary report's own comparison passes (section Boundary). One attempt at each layout; the fix for ``scan_out[13]`` is written, not built.
-- DRC has drawn 18 of the 33 windows that hold a new cell or a touched wire (section DRC windows); the rest were not drawn.
+- DRC has drawn 21 of the 33 windows that hold a new cell or a touched wire in nine of the allowed 24 draws, all with 0 violations (section DRC windows); the other 12 windows were not drawn.
 - Sign-off's clock skew is 78.2 ps on the ECO against 78.0 ps on the base and the plan's 60 ps; the cause on the base is in section Clock skew of the base, traced as far as that section says.
 - The tool items of release 1.1.1 stand (section Tool items).
 - Release 1.1.1's open items stand: the hold-buffer cap (3,516 against 3,500, 3,517 with the ECO's one hold cell), the ECO rounds' 8 ps margin (6.6 ps), typical-only SRAM views, random runs for 923 of 34,433 compare points in the RTL comparison, four mutants argued equivalent.

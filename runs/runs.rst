@@ -393,6 +393,6 @@ One row per flow run that decided something. Slack is setup at SS (0.63 V, 100 C
      - 0
      - +6.6 (final), +6.57 (sign-off); new paths at least +13.7 after extraction; 3,516 + 1 hold buffers
      - 0
-     - 0 router markers; drc 0 on five draws, 18 of 33 ECO windows
+     - 0 router markers; drc 0 on nine draws, 21 of 33 ECO windows
      - 11,391 (sign-off's cell area)
      - release_1_2.rst

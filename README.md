@@ -104,7 +104,7 @@ What stands, from `make signoff` in this checkout at commit 8b602d9 on an empty 
 Open or not run:
 - Release 1.2 is not released: its release run (one clean `make signoff` of one commit, then `signoff run signoff/ssbs_eco1.toml --release`) has not been run.
 - Boundary: `make eco1-boundary-report` passes (every row within 0.4 ps of the base but the interrupt's), but the committed release 1.2 timing models differ from release 1.1.1's by more than 0.5 ps on two pins: `scan_out[13]` by up to 9.1 ps at SS, because the patch's address decode loads and reroutes the output net of `acc_addr[8]_flop`, the last flop of chain 13, and `scan_in[14]` by up to 0.69 ps (runs/release_1_2.rst, section Boundary). The fix for the first, decoding from the base inverter that the flop already drives, is not built.
-- DRC: five draws on the ECO GDS (the sign-off run's and seeds 1 to 4) passed with 0 violations and covered 18 of the 33 windows that hold a new cell or a touched wire; the other 15 have not been drawn.
+- DRC: nine draws on the ECO GDS (the sign-off run's and seeds 1 to 8) passed with 0 violations and covered 21 of the 33 windows that hold a new cell or a touched wire; the other 12, two of them holding new cells, have not been drawn.
 - The tool items of release 1.1.1 were tried again on this machine: two global-route runs from one tree database again gave database files that differ in their bytes with every part of the digest equal, and two `write_timing_model` sessions on one final database wrote byte-equal models, which suggests that the arc order seen between two builds follows the databases' byte difference (not traced in the tool) (runs/release_1_2.rst, section Tool items).
 
 ## State of the flow
