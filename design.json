@@ -60,11 +60,11 @@
       "+test=workload",
       "+test=dr1_quant,dr2_round",
       "+test=dr4_peak",
-      "+test=overrun",
-      "+test=strobes,strobe_sample",
+      "+test=overrun,error_irq",
+      "+test=strobes,strobe_sample,error_strobes",
       "+test=abort",
       "+test=rst_compute",
-      "+test=rst_cfg",
+      "+test=rst_cfg,error_resets",
       "+test=collide",
       "+test=pss",
       "+test=saturate,rank_ties",
