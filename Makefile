@@ -30,7 +30,6 @@ signoff-function:
 # FLOW
 include flow/flow.mk
 include flow/views.mk
-include eco/eco1.mk
 
 signoff-early: place
 	signoff run signoff/ssbs.toml --early build/ssbs/place/ssbs.odb --out $(SIGNOFF_OUT)/early
@@ -136,8 +135,7 @@ endif
 
 # SIGN-OFF
 # The full run takes hours and stays out of CI. Every step runs even when an earlier one fails, and the
-# target fails at the end if any did. The frozen design comes first, then the ECO of release 1.2, which starts
-# only once the frozen design's sign-off has passed (eco/eco1.mk).
+# target fails at the end if any did.
 signoff-full: gds
 	signoff run signoff/ssbs.toml --out $(SIGNOFF_OUT)/full
 
@@ -155,9 +153,7 @@ drc-draws: gds
 
 signoff:
 	@failed=""; \
-	for step in gds views views-check signoff-full scan-shift reset-xcheck layout-check slvt-check \
-	  eco1-gds eco1-wires eco1-views eco1-views-check eco1-signoff eco1-scan-shift eco1-reset-xcheck \
-	  eco1-boundary-report; do \
+	for step in gds views views-check signoff-full scan-shift reset-xcheck layout-check slvt-check; do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
@@ -168,9 +164,7 @@ ci:
 	$(MAKE) model-check
 	$(MAKE) unit
 	$(MAKE) signoff-function
-	$(MAKE) eco1-function
 	$(MAKE) place
 	$(MAKE) signoff-early
 	$(MAKE) floorplan-check
 	tests/digest_selftest.sh place
-	tests/base_check_selftest.sh place

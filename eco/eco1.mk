@@ -27,7 +27,7 @@ eco1-src: $(ECO1_SRC)/design.json
 
 # FUNCTION
 eco1-function: $(ECO1_SRC)/design.json
-	signoff run signoff/ssbs_eco1.toml --only lock,design,bench,coverage,mutants -D eco_dir=$(ECO1_DIR) --out $(ECO1_OUT)/function
+	signoff run eco/ssbs_eco1.toml --only lock,design,bench,coverage,mutants -D eco_dir=$(ECO1_DIR) --out $(ECO1_OUT)/function
 
 # RESYNTHESIS
 # The patched RTL through the frozen synthesis script, for the equivalence check of the ECO netlist.
@@ -196,7 +196,7 @@ eco1-views-check: $(ECO1_VIEW_FILES)
 
 # SIGN-OFF
 eco1-signoff: $(ECO1_DIR)/final/$(DESIGN_TOP).gds $(ECO1_DIR)/synth/$(DESIGN_TOP).v
-	signoff run signoff/ssbs_eco1.toml --out $(ECO1_OUT)/full
+	signoff run eco/ssbs_eco1.toml --out $(ECO1_OUT)/full
 
 eco1-scan-shift: $(ECO1_DIR)/final/$(DESIGN_TOP).odb
 	OUT=$(ECO1_DIR)/scan tests/scan_shift.sh $(ECO1_DIR)/final/$(DESIGN_TOP).odb $(ECO1_DIR)/patch/scan_chains.txt
@@ -239,7 +239,7 @@ eco1-drc-draws: $(ECO1_DIR)/final/$(DESIGN_TOP).gds
 	  for draw in $$batch; do \
 	    if [ $(ECO1_OUT)/drc-seed$$draw/report.json -nt $(ECO1_DIR)/final/$(DESIGN_TOP).gds ]; then \
 	      echo "eco1-drc-draws: seed $$draw drawn on this GDS already"; continue; fi; \
-	    signoff run signoff/ssbs_eco1.toml --only drc --seed $$draw -j 3 --out $(ECO1_OUT)/drc-seed$$draw \
+	    signoff run eco/ssbs_eco1.toml --only drc --seed $$draw -j 3 --out $(ECO1_OUT)/drc-seed$$draw \
 	      > $(ECO1_OUT)/drc-seed$$draw.log 2>&1 & \
 	  done; \
 	  wait; \

@@ -2,7 +2,7 @@
 # Shows that the ECO's base check (eco/base_digest.py) passes on an unchanged copy of a stage and fails on a
 # copy with one flip-flop moved by one placement site.
 #
-#   tests/base_check_selftest.sh [STAGE]
+#   eco/base_check_selftest.sh [STAGE]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 stage=${1:-place}
