@@ -58,7 +58,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=dr1_quant,dr2_round",
+      "+test=dr1_quant,dr2_round,quant_nearest",
       "+test=dr4_peak",
       "+test=overrun,error_irq",
       "+test=strobes,strobe_sample,error_strobes",

@@ -14,11 +14,11 @@ Each fault below was shown on Plan with a concrete failing case, and Plan was ch
      - covered by
      - status
    * - DR-1
-     - With the rounded constants the quantizer's projection rule moves its boundaries up to 0.02 degrees from the exact ones. ``z = 16600 + 11100j`` (33.7696 degrees) ties steps 1 and 2, and ``z = 10000 + 6684j`` (33.759 degrees) takes step 1 although 45 degrees is nearer. The earlier tie rule, the smaller angle in (-180, 180], went the wrong way at the wrap (``z = -196 - 39j``).
+     - With the rounded constants the quantizer's projection rule moves its boundaries up to 0.02 degrees from the exact ones. ``z = 16600 + 11100j`` (33.7696 degrees) ties steps 1 and 2. ``z = 10000 + 6684j`` (33.759 degrees) takes step 1 although 45 degrees is nearer, and ``z = -433434617 + 86225634j`` (168.749 degrees) takes step 8 instead of 7. The earlier tie rule, the smaller angle in (-180, 180], went the wrong way at the wrap (``z = -196 - 39j``).
      - high
-     - The step is defined by the block's own constants as the ``k`` that maximizes ``Re(z) C(k) + Im(z) S(k)``. A tie between ``k`` and ``k+1`` (modulo 16) goes to ``k`` all the way round, and ``z = 0`` gives 0.
-     - ``dr1_quant`` (both ties, the sliver, the wrap tie, ``z = 0``, each axis) and the quantizer unit testbench
-     - passes (bench and unit testbench)
+     - The step is the exact nearest multiple of 22.5 degrees, as the requirements state, and only ``z = 0`` can tie (step 0). Each boundary is decided as the sign of ``y b - x a`` on the folded ``z``, with ``a/b`` between the tangent's nearest fractions of denominator up to 2^33, which is exact over the whole 34-bit range of ``z``. The quantizer takes three stages, so ``D_align`` is 8 and ``DONE_LATENCY`` 98 (Plan, sections Phase quantizer and Latency).
+     - ``dr1_quant`` (points one unit either side of each boundary, the sliver, ``z = 0``, each axis) and the quantizer unit testbench
+     - unit testbench passes. In the bench ``dr1_quant`` matches all results and metrics, and fails only the latency check while the testbench still expects 97
    * - DR-2
      - Reading "each product rounded half up" as rounding each product gives 2 for ``S = 2 - 1j`` rotated by -22.5 degrees, where one rounding of the sum gives 1. The two readings differ on about a quarter of all components.
      - medium

@@ -137,6 +137,7 @@ class Case:
     status: int = 0
     notes: list = field(default_factory=list)
     lanes: int = model.LANES
+    polarization_rules: bool = True          # the 16-lane case must tell the polarization rules apart
 
     @property
     def config(self):
@@ -622,30 +623,22 @@ def pss_checked(lanes=32):
 
 
 # QUANTIZER VARIANTS THAT THE DIRECTED CASES MUST TELL APART
-def tie_winners(z):
-    scores = [z[0] * cosine + z[1] * sine for cosine, sine in model.DIRECTIONS]
-    best = max(scores)
-    return [step for step in range(16) if scores[step] == best]
-
-
-def quantize_ties_up(z):
-    winners = tie_winners(z)
-    if len(winners) == 2 and z != (0, 0):
-        return 0 if winners == [0, 15] else winners[1]
-    return model.quantize(z)
-
-
-def quantize_exact_angle(z):
+def quantize_rotator_constants(z):
+    # Largest Re z C(k) + Im z S(k) over the rotator's constants, ties to the lower step
     if z == (0, 0):
         return 0
-    return round(angle_of(z) / 22.5) % 16
+    scores = [z[0] * cosine + z[1] * sine for cosine, sine in model.DIRECTIONS]
+    best = max(scores)
+    winners = [step for step in range(16) if scores[step] == best]
+    return 15 if winners == [0, 15] else winners[0]
 
 
-def quantize_signed_angle(z):
-    winners = tie_winners(z)
-    if len(winners) == 2 and z != (0, 0):
-        return min(winners, key=lambda step: step * 22.5 if step <= 8 else step * 22.5 - 360)
-    return model.quantize(z)
+def folded_quantizer(fractions):
+    def quantize(z):
+        with mock.patch.object(model, "BOUNDARY_FRACTIONS", fractions):
+            return model.quantize(z)
+
+    return quantize
 
 
 def quantize_zero_fifteen(z):
@@ -653,11 +646,23 @@ def quantize_zero_fifteen(z):
 
 
 QUANTIZER_VARIANTS = {
-    "ties up": quantize_ties_up,
-    "exact angle": quantize_exact_angle,
-    "signed angle ties": quantize_signed_angle,
+    "rotator constants": quantize_rotator_constants,
+    "8-bit tangents": folded_quantizer(((51, 256), (171, 256))),
     "zero gives 15": quantize_zero_fifteen,
 }
+
+
+# POINTS BESIDE THE STEP BOUNDARIES
+def boundary_pair(boundary, x):
+    # Two points one unit apart on either side of the line at (2 boundary + 1) x 11.25 degrees, lower step first
+    numerator, denominator = model.BOUNDARY_FRACTIONS[0 if boundary % 4 in (0, 3) else 1]
+    y = x * numerator // denominator
+    pair = [(x, y), (x, y + 1)]
+    if boundary % 4 >= 2:
+        pair = [(y + 1, x), (y, x)]
+    for _ in range(boundary // 4):
+        pair = [times_j(point) for point in pair]
+    return pair
 
 
 # ROTATOR VARIANTS
@@ -835,21 +840,12 @@ def crafted_case(name, seed, lag, designers, checker, lanes=32):
 
 
 # DR-1 QUANTIZER CASE
-def tie_direction(step):
-    here = model.DIRECTIONS[step]
-    after = model.DIRECTIONS[(step + 1) % 16]
-    direction = (after[1] - here[1], here[0] - after[0])
-    divisor = math.gcd(*direction)
-    return direction[0] // divisor, direction[1] // divisor
-
-
 @dataclass
 class Target:
     seg: int
     step: int
     alternatives: tuple
     exact: tuple = None
-    tie: bool = False
     label: str = ""
 
 
@@ -859,9 +855,6 @@ def dr1_target_holds(segments, target):
         if target.exact is not None and z != target.exact:
             return False
         if model.quantize(z) != target.step:
-            return False
-        winners = tie_winners(z)
-        if target.tie and (len(winners) != 2 or z == (0, 0)):
             return False
     return True
 
@@ -878,9 +871,13 @@ def dr1_check(segments, plan, lanes=32):
     return True
 
 
-def tie_target(seg, step, exact=None):
-    label = f"tie {step}/{(step + 1) % 16}"
-    return Target(seg, step, ((step + 1) % 16,), exact, True, label)
+def beside_target(seg, boundary, z):
+    lower = boundary
+    upper = (boundary + 1) % 16
+    step = model.quantize(z)
+    assert step in (lower, upper), (boundary, z)
+    other = upper if step == lower else lower
+    return Target(seg, step, (other,), z, f"beside {lower}/{upper} step {step}")
 
 
 def axis_target(seg, step):
@@ -899,25 +896,23 @@ def random_segment(rng):
     return polar(rng.randint(8000, 27000), rng.uniform(0, 360))
 
 
-def dr1_exact_tie(rng):
-    segments = [(magnitude(rng), 0), (100, 0), (166, 111), random_segment(rng)]
-    return segments, [axis_target(1, 0), tie_target(2, 1, (16600, 11100))]
-
-
 def dr1_sliver(rng):
-    segments = [(0, -magnitude(rng)), (4, 0), (2500, 1671), random_segment(rng)]
-    sliver = Target(2, 1, (2,), (10000, 6684), label="sliver 10000+6684j")
-    return segments, [axis_target(1, 4), sliver]
+    # Segment 3 is twice segment 2, so z(3) is real and positive
+    segments = [(0, -magnitude(rng)), (4, 0), (2500, 1671), (5000, 3342)]
+    sliver = Target(2, 2, (1,), (10000, 6684), label="sliver 10000+6684j")
+    return segments, [axis_target(1, 4), sliver, axis_target(3, 0)]
 
 
-def dr1_tie_chain(first, third):
+def dr1_boundary_chain(first, first_side, third, third_side):
     def designer(rng):
-        # With segments 0 and 2 real, z(1) and z(3) follow the tie directions and z(2) the mirror of the first
-        size_first = rng.randint(40, SEGMENT_LIMIT // 200)
-        size_third = rng.randint(40, SEGMENT_LIMIT // 200)
-        segments = [(magnitude(rng), 0), scale(tie_direction(first), size_first),
-                    (magnitude(rng), 0), scale(tie_direction(third), size_third)]
-        return segments, [tie_target(1, first), tie_target(2, 15 - first), tie_target(3, third)]
+        # Segments 0 and 2 are 1 + 0j, so z(1) and z(3) are the points themselves and z(2) the mirror of z(1)
+        point_first = boundary_pair(first, rng.randint(12000, 26000))[first_side]
+        point_third = boundary_pair(third, rng.randint(12000, 26000))[third_side]
+        segments = [(1, 0), point_first, (1, 0), point_third]
+        plan = [beside_target(1, first, point_first),
+                beside_target(2, 15 - first, conjugate(point_first)),
+                beside_target(3, third, point_third)]
+        return segments, plan
 
     return designer
 
@@ -933,14 +928,15 @@ def dr1_zero_after_zero(rng):
     return segments, [zero_target(1), zero_target(2), axis_target(3, 12)]
 
 
+# The mirror of boundary k is boundary 15 - k, with the point on the other side of it
 DR1_DESIGNERS = [
-    dr1_exact_tie,
+    dr1_boundary_chain(0, 0, 6, 0),
+    dr1_boundary_chain(1, 1, 7, 1),
+    dr1_boundary_chain(2, 0, 8, 0),
+    dr1_boundary_chain(3, 1, 9, 1),
+    dr1_boundary_chain(4, 0, 6, 1),
+    dr1_boundary_chain(5, 1, 9, 0),
     dr1_sliver,
-    dr1_tie_chain(0, 6),
-    dr1_tie_chain(2, 7),
-    dr1_tie_chain(3, 8),
-    dr1_tie_chain(4, 9),
-    dr1_tie_chain(5, 14),
     dr1_zero_after_nonzero,
     dr1_zero_after_zero,
 ]
@@ -958,12 +954,11 @@ def dr1_case(lanes=32):
                 assert alignment.steps[target.seg] == target.step
                 if target.exact is not None:
                     assert z == target.exact
-                if target.tie:
-                    assert tie_winners(z) == sorted({target.step, (target.step + 1) % 16})
             covered.add(target.label)
-            case.notes.append(f"h{hyp} s{target.seg}: {target.label}, z = {record.hypotheses[hyp].alignments[0].products[target.seg]}, step {target.step}")
-    ties = {f"tie {step}/{(step + 1) % 16}" for step in range(16)}
-    assert ties <= covered, ties - covered
+            z = record.hypotheses[hyp].alignments[0].products[target.seg]
+            case.notes.append(f"h{hyp} s{target.seg}: {target.label}, z = {z}")
+    boundaries = {label.split()[1] for label in covered if label.startswith("beside")}
+    assert boundaries == {f"{step}/{(step + 1) % 16}" for step in range(16)}, boundaries
     assert {"z = 0", "sliver 10000+6684j"} <= covered
     assert {f"axis step {step}" for step in (0, 4, 8, 12)} <= covered
     detected = variants_detected(case, run, quantizers=QUANTIZER_VARIANTS)
@@ -1106,6 +1101,52 @@ def dr2_case(lanes=32):
     return case, run
 
 
+# QUANTIZER ON A CONSTANT STREAM
+# Coefficient registers 0x800 to 0x81f, eight per word, lowest bits first. Every other word is 0.
+NEAREST_REGISTERS = [
+    0x77777777, 0x77777777, 0x77777777, 0x77777777, 0x77777777, 0x70717777, 0x70707070, 0x00607070,
+    0x87878787, 0x070707f7, 0x07070707, 0x07070707, 0x07070707, 0x07070707, 0x00000107, 0x00000000,
+    0x78787878, 0x78787878, 0x08080818, 0x08080808, 0x00000a08, 0x00000000, 0x00000000, 0x00000000,
+    0x70707978, 0x70707070, 0x70707070, 0x70707070, 0x70707070, 0x70707070, 0x60707070, 0x00000000,
+]
+NEAREST_SAMPLE = ((127, 0), (0, 0))
+
+
+def quant_nearest_case(lanes=32):
+    # Every tap holds 127 + 0j on polarization 0, so the segment sums are 127 times the coefficient sums
+    registers = NEAREST_REGISTERS + [0] * (8 * model.COEF_WORDS - len(NEAREST_REGISTERS))
+    memory = model.memory_from_registers(registers)
+    silent = [[(0, 0)] * model.LANES for _ in range(model.SEGMENTS)]
+    coefs = [silent] * model.HYPOTHESES
+    coefs[0] = [model.word_coefficients(memory[model.coefficient_word(0, seg)]) for seg in range(model.SEGMENTS)]
+    sums = [tuple(map(sum, zip(*coefs[0][seg]))) for seg in range(model.SEGMENTS)]
+    assert sums == [(155, 216), (176, -33), (-142, 57), (-15, 195)], sums
+
+    layout = Layout()
+    layout.samples(130, 2)
+    layout.window()
+    values = [NEAREST_SAMPLE] * len(layout)
+    # Polarization 1 is all zero, so this case cannot tell the polarization rules apart
+    case = Case("quant_nearest", 1, 1, coefs, values, layout, lanes=lanes, polarization_rules=False)
+    assert case.registers() == registers
+    run = case.simulate()
+
+    alignment = run.lag(0, 0).hypotheses[0].alignments[0]
+    assert alignment.products[2] == (-433434617, 86225634) and alignment.steps[2] == 7, alignment
+    metrics = [run.lag(0, lag).hypotheses[0].metric for lag in range(model.LAGS)]
+    assert metrics == [593] * model.LAGS, metrics
+    assert run.ranker.words()[0] == 0x80000251
+
+    # The rotator constants' rule takes step 8 here and moves every metric
+    other = case.simulate(quantize=quantize_rotator_constants)
+    assert other.lag(0, 0).hypotheses[0].alignments[0].steps[2] == 8
+    assert [other.lag(0, lag).hypotheses[0].metric for lag in range(model.LAGS)] == [599] * model.LAGS
+    assert other.ranker.words()[0] == 0x80000257
+    case.notes.append(f"z(2) = {alignment.products[2]} at {angle_of(alignment.products[2]):.4f} degrees, step 7, "
+                      f"metric 593 at every lag (599 with step 8)")
+    return case, run
+
+
 # UNIT VECTORS
 def quant_line(z):
     step = model.quantize(z)
@@ -1118,43 +1159,35 @@ def rotate_line(value, phase):
     return format(phase, "x") + "".join(hex_field(part, 20) for part in value + rotated)
 
 
-Z_LIMIT = 1 << 36
+Z_LIMIT = 1 << 33
+Z_LARGEST = 8556445696                       # largest component of z from 18-bit segment sums
 
 
 def quant_vectors():
     rng = random.Random(2001)
-    vectors = [(16600, 11100), (10000, 6684), (-196, -39), (-196, 39), (196, -39), (196, 39), (0, 0)]
+    vectors = [(10000, 6684), (-433434617, 86225634), (16600, 11100), (0, 0)]
 
-    # Axes
-    for size in (1, 2, 255, 65536, Z_LIMIT - 1):
+    # Axes and extremes
+    for size in (1, 2, 255, 65536, Z_LARGEST, Z_LIMIT - 1):
         vectors += [(size, 0), (0, size), (-size, 0), (0, -size)]
-    vectors.append((-Z_LIMIT, 0))
-    vectors.append((0, -Z_LIMIT))
+    edges = (-Z_LIMIT, Z_LIMIT - 1, -Z_LARGEST, Z_LARGEST, -1, 0, 1)
+    vectors += [z for z in itertools.product(edges, repeat=2) if z != (0, 0)]
 
-    # Ties of every adjacent pair and their nearest neighbours
-    for step in range(16):
-        direction = tie_direction(step)
-        largest = (Z_LIMIT - 2) // max(abs(part) for part in direction)
-        for size in (1, 3, 100, 65537, largest):
-            tie = scale(direction, size)
-            vectors.append(tie)
-            for offset in ((1, 0), (-1, 0), (0, 1), (0, -1)):
-                vectors.append((tie[0] + offset[0], tie[1] + offset[1]))
+    # One unit either side of every boundary line, mostly with large x
+    for boundary in range(16):
+        sizes = [5, 100, 25000, 65537, 10 ** 6, 10 ** 9, Z_LARGEST, Z_LIMIT - 1]
+        sizes += [rng.randrange(1 << 30, Z_LIMIT) for _ in range(24)]
+        for size in sizes:
+            vectors += boundary_pair(boundary, size)
 
-    # Slivers between the exact boundary and the block's own
-    for step in range(16):
-        exact = 22.5 * step + 11.25
-        block = angle_of(tie_direction(step)) % 360
-        low, high = sorted((exact, block))
+    # Slivers between the exact boundary and the one that the rotator constants give
+    for boundary in range(16):
         found = 0
-        for _ in range(20000):
-            size = 10 ** rng.uniform(2, 10.5)
-            z = polar(size, rng.uniform(low, high))
-            if z != (0, 0) and quantize_exact_angle(z) != model.quantize(z):
+        while found < 24:
+            z = polar(10 ** rng.uniform(3, 9.9), 22.5 * boundary + 11.25 + rng.uniform(-0.02, 0.02))
+            if quantize_rotator_constants(z) != model.quantize(z):
                 vectors.append(z)
                 found += 1
-                if found == 24:
-                    break
 
     # Random over the whole range and near zero
     for _ in range(3000):
@@ -1239,14 +1272,15 @@ def describe(case, run):
 
 
 BUILDERS = [workload_case, dr1_case, dr2_case, peak_case, overrun_case, strobes_case, pss_checked, short_case,
-            saturate_case, strobe_sample_case, rank_ties_case, rank_saturated_case, rank_zero_case]
+            saturate_case, strobe_sample_case, rank_ties_case, rank_saturated_case, rank_zero_case,
+            quant_nearest_case]
 
 
 def main():
     for lanes in model.LANE_OPTIONS:
         for builder in BUILDERS:
             case, run = builder(lanes=lanes)
-            if lanes != 32:
+            if lanes != 32 and case.polarization_rules:
                 detected = polarization_variants_detected(case, run)
                 assert all(detected.values()), (case.name, detected)
                 case.notes.append(f"tells apart {', '.join(detected)}")

@@ -98,22 +98,34 @@ def differential(current, previous):
     return si * pi + sq * pq, sq * pi - si * pq
 
 
+# Phase boundaries lie at (2k+1) x 11.25 degrees. In the first octant they are compared as y/x against
+# convergents p/q of tan(11.25) and tan(33.75) with q above 2^33. A fraction strictly between a convergent and
+# the tangent has a larger denominator than the convergent, and folded z has 0 <= y <= x < q, so y q against
+# x p gives the same answer as y against x tan, and never equality. Neither tangent is rational, so integer
+# z other than 0 never lies on a boundary. A tie would go to the lower step, and a 15/0 tie to 15.
+BOUNDARY_FRACTIONS = ((3506908854, 17630421377), (9129316234, 13662987285))
+QUANT_LIMIT = min(denominator for _, denominator in BOUNDARY_FRACTIONS)
+
+
 def quantize(z):
     re, im = z
+    assert abs(re) < QUANT_LIMIT and abs(im) < QUANT_LIMIT, z
     if re == 0 and im == 0:
         return 0
-    scores = [re * cosine + im * sine for cosine, sine in DIRECTIONS]
-    best = max(scores)
-    winners = [step for step in range(16) if scores[step] == best]
-    if len(winners) == 1:
-        return winners[0]
 
-    # Ties between k and k+1 go to k, so a 15/0 tie gives 15
-    if winners == [0, 15]:
-        return 15
-    if len(winners) == 2 and winners[1] == winners[0] + 1:
-        return winners[0]
-    raise ValueError(f"tie between non-adjacent steps {winners} for z = {z}")
+    # Quadrant turn into re > 0, im >= 0
+    turns = 0
+    while not (re > 0 and im >= 0):
+        re, im = im, -re
+        turns += 1
+
+    # Octant fold about 45 degrees, which lies inside step 2
+    swap = im > re
+    x, y = (im, re) if swap else (re, im)
+    step = sum(1 for numerator, denominator in BOUNDARY_FRACTIONS if y * denominator > x * numerator)
+    if swap:
+        step = 4 - step
+    return (step + 4 * turns) % 16
 
 
 def rotate(value, phase):

@@ -2,6 +2,7 @@
 import math
 import random
 import sys
+from decimal import Decimal, localcontext
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -18,8 +19,81 @@ def check(function):
     return function
 
 
-def scores(z):
-    return [z[0] * cosine + z[1] * sine for cosine, sine in model.DIRECTIONS]
+# 60-DIGIT REFERENCE
+# Angles by series in decimal arithmetic, kept apart from the model's octant fold
+DIGITS = 60
+
+
+def decimal_atan(value):
+    with localcontext() as context:
+        context.prec = DIGITS + 10
+        value = Decimal(value)
+        for _ in range(3):
+            value = value / (1 + (1 + value * value).sqrt())
+        total = term = value
+        square = value * value
+        index = 1
+        while abs(term) > Decimal(10) ** -(DIGITS + 8):
+            term *= -square
+            index += 2
+            total += term / index
+        return 8 * total
+
+
+def decimal_pi():
+    with localcontext() as context:
+        context.prec = DIGITS + 10
+        return 16 * decimal_atan(Decimal(1) / 5) - 4 * decimal_atan(Decimal(1) / 239)
+
+
+def decimal_tan(angle):
+    with localcontext() as context:
+        context.prec = DIGITS + 10
+        sine = cosine = Decimal(0)
+        term = Decimal(1)
+        index = 0
+        while abs(term) > Decimal(10) ** -(DIGITS + 8):
+            if index % 2 == 0:
+                cosine += term if index % 4 == 0 else -term
+            else:
+                sine += term if index % 4 == 1 else -term
+            index += 1
+            term = term * angle / index
+        return sine / cosine
+
+
+def reference_step(z):
+    # Nearest multiple of 22.5 degrees, ties to the lower step and a 15/0 tie to 15
+    if z == (0, 0):
+        return 0
+    with localcontext() as context:
+        context.prec = DIGITS
+        pi = decimal_pi()
+        x, y = Decimal(z[0]), Decimal(z[1])
+        if abs(y) <= abs(x):
+            angle = decimal_atan(y / x) + (pi if x < 0 else 0)
+        else:
+            angle = pi / 2 - decimal_atan(x / y) + (pi if y < 0 else 0)
+        position = angle / (pi / 8)
+        if position < 0:
+            position += 16
+        lower = int(position)
+        fraction = position - lower
+        assert abs(fraction - Decimal("0.5")) > Decimal(10) ** -40, z
+        return (lower if fraction < Decimal("0.5") else lower + 1) % 16
+
+
+def convergents(value, limit):
+    found = []
+    previous, current = (0, 1), (1, 0)
+    with localcontext() as context:
+        context.prec = DIGITS
+        while current[1] <= limit:
+            whole = int(value)
+            previous, current = current, (whole * current[0] + previous[0], whole * current[1] + previous[1])
+            found.append(current)
+            value = 1 / (value - whole)
+    return found
 
 
 # ARITHMETIC
@@ -42,47 +116,61 @@ def products():
 
 
 @check
-def quantizer_dr1():
-    # 16600 + 11100j ties steps 1 and 2 and takes 1
-    assert scores((16600, 11100))[1] == scores((16600, 11100))[2] == 10027400
-    assert model.quantize((16600, 11100)) == 1
+def quantizer_fractions():
+    # Each boundary fraction is the first convergent of its tangent with a denominator above 2^33
+    pi = decimal_pi()
+    for (numerator, denominator), eighths in zip(model.BOUNDARY_FRACTIONS, (1, 3)):
+        with localcontext() as context:
+            context.prec = DIGITS
+            tangent = decimal_tan(pi * eighths / 16)
+            root = Decimal(2).sqrt()
+            closed = (4 + 2 * root).sqrt() - root - 1 if eighths == 1 else (4 - 2 * root).sqrt() - root + 1
+            assert abs(tangent - closed) < Decimal(10) ** -55, (tangent, closed)
+        first = next(fraction for fraction in convergents(tangent, 1 << 40) if fraction[1] > 1 << 33)
+        assert first == (numerator, denominator), (first, numerator, denominator)
+    assert model.QUANT_LIMIT > gen_cases.Z_LIMIT
 
-    # 10000 + 6684j lies nearer 45 degrees but takes step 1 by the block's constants
-    angle = math.degrees(math.atan2(6684, 10000))
-    assert abs(angle - 45) < abs(angle - 22.5)
-    assert scores((10000, 6684))[1] == 6040064 and scores((10000, 6684))[2] == 6039608
-    assert model.quantize((10000, 6684)) == 1
 
-    # Ties at the wrap and beside it
-    assert scores((-196, -39))[8] == scores((-196, -39))[9] == 100352
-    assert model.quantize((-196, -39)) == 8
-    assert model.quantize((-196, 39)) == 7
-    assert model.quantize((196, -39)) == 15
-    assert model.quantize((196, 39)) == 0
-    assert model.quantize((-1960, -390)) == 8
+@check
+def quantizer_examples():
+    # 10000 + 6684j at 33.7588 degrees lies above the 33.75-degree boundary, where the rotator constants give 1
+    assert model.quantize((10000, 6684)) == 2
+    assert gen_cases.quantize_rotator_constants((10000, 6684)) == 1
 
+    # z(2) of the quant_nearest case at 168.7487 degrees, below the 168.75-degree boundary
+    assert model.quantize((-433434617, 86225634)) == 7
+    assert gen_cases.quantize_rotator_constants((-433434617, 86225634)) == 8
+
+    assert model.quantize((16600, 11100)) == 2
     assert model.quantize((0, 0)) == 0
     assert [model.quantize(z) for z in ((5, 0), (0, 5), (-5, 0), (0, -5))] == [0, 4, 8, 12]
+    assert [model.quantize(z) for z in ((5, 1), (5, -1), (-5, 1), (-5, -1))] == [1, 15, 7, 9]
+    limit = gen_cases.Z_LIMIT
+    assert model.quantize((-limit, -limit)) == 10 and model.quantize((limit - 1, -limit)) == 14
 
 
 @check
-def quantizer_every_tie():
-    for step in range(16):
-        direction = gen_cases.tie_direction(step)
-        assert gen_cases.tie_winners(direction) == sorted({step, (step + 1) % 16})
-        assert model.quantize(direction) == step
-        assert model.quantize(gen_cases.scale(direction, 1000)) == step
+def quantizer_boundaries():
+    # Points one unit either side of each boundary line fall on its two steps
+    rng = random.Random(11)
+    for boundary in range(16):
+        for size in [5, 100, 25000, gen_cases.Z_LARGEST, gen_cases.Z_LIMIT - 1] + \
+                [rng.randrange(1 << 30, gen_cases.Z_LIMIT) for _ in range(6)]:
+            lower, upper = gen_cases.boundary_pair(boundary, size)
+            assert abs(lower[0] - upper[0]) + abs(lower[1] - upper[1]) == 1
+            steps = [boundary, (boundary + 1) % 16]
+            assert [model.quantize(lower), model.quantize(upper)] == steps, (boundary, size)
+            assert [reference_step(lower), reference_step(upper)] == steps, (boundary, size)
 
 
 @check
-def quantizer_against_angle():
+def quantizer_against_reference():
     rng = random.Random(5)
-    for _ in range(5000):
-        z = (rng.randint(-10 ** 9, 10 ** 9), rng.randint(-10 ** 9, 10 ** 9))
-        angle = math.degrees(math.atan2(z[1], z[0])) % 22.5
-        if 11.2 < angle < 11.3:
-            continue
-        assert model.quantize(z) == gen_cases.quantize_exact_angle(z), z
+    limit = gen_cases.Z_LIMIT
+    points = [(rng.randrange(-limit, limit), rng.randrange(-limit, limit)) for _ in range(3000)]
+    points += [(rng.randint(-400, 400), rng.randint(-400, 400)) for _ in range(1000)]
+    for z in points:
+        assert model.quantize(z) == reference_step(z), z
 
 
 @check
@@ -321,7 +409,8 @@ def pss_storage():
 
 
 # CASE FILES
-CASE_NAMES = ["workload", "dr1_quant", "dr2_round", "dr4_peak", "overrun", "strobes", "pss", "short", "saturate"]
+CASE_NAMES = ["workload", "dr1_quant", "dr2_round", "dr4_peak", "overrun", "strobes", "pss", "short", "saturate",
+              "quant_nearest"]
 
 
 def read_hex(path):
@@ -359,7 +448,8 @@ def unit_files():
     for line in (gen_cases.CASES / "unit" / "quant.hex").read_text().splitlines()[1:]:
         re = model.signed(int(line[0:10], 16), 40)
         im = model.signed(int(line[10:20], 16), 40)
-        assert model.quantize((re, im)) == int(line[20], 16), line
+        assert -gen_cases.Z_LIMIT <= re < gen_cases.Z_LIMIT and -gen_cases.Z_LIMIT <= im < gen_cases.Z_LIMIT, line
+        assert model.quantize((re, im)) == int(line[20], 16) == reference_step((re, im)), line
     for line in (gen_cases.CASES / "unit" / "rotate.hex").read_text().splitlines()[1:]:
         phase = int(line[0], 16)
         parts = [model.signed(int(line[1 + 5 * index:6 + 5 * index], 16), 20) for index in range(4)]

@@ -17,7 +17,7 @@ module ssbs_phase_align (
   output logic               busy
 );
 
-  localparam int STAGES = 6;
+  localparam int STAGES = 7;
   localparam logic [19:0] SEG_FIELD = 20'h06000;
 
   // VALID AND TAG PIPELINE
@@ -46,11 +46,11 @@ module ssbs_phase_align (
   end
 
   // SEGMENT DELAY
-  logic [4:1] delay_enable;
+  logic [5:1] delay_enable;
 
-  assign delay_enable = {stage_valid[3:1], seg_valid};
+  assign delay_enable = {stage_valid[4:1], seg_valid};
 
-  for (genvar stage = 1; stage <= 4; stage++) begin : g_delay
+  for (genvar stage = 1; stage <= 5; stage++) begin : g_delay
     logic               delay_clk;
     logic signed [17:0] held_i;
     logic signed [17:0] held_q;
@@ -83,8 +83,8 @@ module ssbs_phase_align (
 
   assign previous_i = g_delay[1].held_i;
   assign previous_q = g_delay[1].held_q;
-  assign delayed_i = g_delay[4].held_i;
-  assign delayed_q = g_delay[4].held_q;
+  assign delayed_i = g_delay[5].held_i;
+  assign delayed_q = g_delay[5].held_q;
 
   // DIFFERENTIAL PRODUCT, HALF PRODUCTS
   // z = S(s) conj(S(s-1)). Each component of the previous segment is split at bit 9, and this stage holds the
@@ -170,7 +170,7 @@ module ssbs_phase_align (
   logic [3:0] phase;
   logic [3:0] phase_next;
 
-  assign phase_next = (stage_tag[4][14:13] == 2'd0) ? 4'd0 : phase + step;
+  assign phase_next = (stage_tag[5][14:13] == 2'd0) ? 4'd0 : phase + step;
 
   ssbs_clock_gate u_phase_gate (
     .clk        (clk),
@@ -213,7 +213,7 @@ module ssbs_phase_align (
   );
 
   always_ff @(posedge sum_clk) begin
-    if (stage_tag[6][14:13] == 2'd0) begin
+    if (stage_tag[7][14:13] == 2'd0) begin
       aligned_i <= rotated_i;
       aligned_q <= rotated_q;
     end else begin
@@ -229,7 +229,7 @@ module ssbs_phase_align (
     if (!rst_n || flush) begin
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= rotated_valid && (stage_tag[6][14:13] == 2'd3);
+      sum_valid <= rotated_valid && (stage_tag[7][14:13] == 2'd3);
     end
   end
 
@@ -239,7 +239,7 @@ module ssbs_phase_align (
     if (!rst_n) begin
       aligned_tag <= '0;
     end else begin
-      aligned_tag <= stage_tag[6] & ~SEG_FIELD;
+      aligned_tag <= stage_tag[7] & ~SEG_FIELD;
     end
   end
 

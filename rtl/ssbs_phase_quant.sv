@@ -1,4 +1,4 @@
-// Phase quantizer: nearest multiple of 22.5 degrees as measured by the rotator constants.
+// Phase quantizer: nearest multiple of 22.5 degrees, decided exactly.
 module ssbs_phase_quant #(
   parameter int WIDTH = 34
 ) (
@@ -15,24 +15,55 @@ module ssbs_phase_quant #(
   output logic [3:0]              out_step
 );
 
-  localparam int TEST = WIDTH + 9;
+  // Boundary fractions a/b for 11.25 and 33.75 degrees. Each lies strictly between the two neighbours of the
+  // tangent among fractions with denominator up to 2^33, so y b > x a decides the side of the boundary exactly
+  // for every folded z with x up to 2^33. They are picked for few signed digits, not as convergents.
+  localparam int          DIGITS = 45;
+  localparam int          TEST = WIDTH + 43;
+  localparam int          LOW = 34;  // columns added before the carry-save register
+  localparam int          HIGH = TEST - LOW;
+  localparam logic [43:0] NUMERATOR [2] = '{44'd550288553999, 44'd1107968034752};
+  localparam logic [43:0] DENOMINATOR [2] = '{44'd2766487379584, 44'd1658191345659};
+
+  // Canonical signed digits, minus digits in the upper half
+  function automatic logic [2*DIGITS-1:0] recode(input logic [43:0] constant);
+    logic [DIGITS:0]   rest;
+    logic [DIGITS-1:0] plus;
+    logic [DIGITS-1:0] minus;
+
+    rest = (DIGITS+1)'(constant);
+    plus = '0;
+    minus = '0;
+    for (int position = 0; position < DIGITS; position++) begin
+      if (rest[0] && rest[1]) begin
+        minus[position] = 1'b1;
+        rest = rest + 1'b1;
+      end else if (rest[0]) begin
+        plus[position] = 1'b1;
+        rest = rest - 1'b1;
+      end
+      rest = rest >> 1;
+    end
+    return {minus, plus};
+  endfunction
 
   // VALID
   logic fold_valid;
+  logic partial_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       fold_valid <= 1'b0;
+      partial_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       fold_valid <= in_valid;
-      out_valid <= fold_valid;
+      partial_valid <= fold_valid;
+      out_valid <= partial_valid;
     end
   end
 
   // OCTANT FOLD
-  // z is reflected into 0 to 45 degrees. Each reflection reverses the order of the steps, so after an odd
-  // number of them a tie must go to the higher step.
   logic             re_negative;
   logic             im_negative;
   logic [WIDTH-1:0] magnitude_re;
@@ -41,16 +72,15 @@ module ssbs_phase_quant #(
   logic [WIDTH:0]   re_plus_im;
   logic             swap;
 
-  // magnitudes
   assign re_negative = in_re[WIDTH-1];
   assign im_negative = in_im[WIDTH-1];
   assign magnitude_re = re_negative ? -in_re : in_re;
   assign magnitude_im = im_negative ? -in_im : in_im;
-  // larger magnitude
+
   assign re_minus_im = (WIDTH+1)'(in_re) - (WIDTH+1)'(in_im);
   assign re_plus_im = (WIDTH+1)'(in_re) + (WIDTH+1)'(in_im);
 
-  // Equal magnitudes may swap or not, because 45 degrees is no step boundary, but z = 0 must not swap.
+  // Equal magnitudes may swap or not, because 45 degrees lies inside step 2, but z = 0 must not swap.
   always_comb begin
     case ({re_negative, im_negative})
       2'b00: swap = re_minus_im[WIDTH];
@@ -82,32 +112,147 @@ module ssbs_phase_quant #(
     fold_im_negative <= im_negative;
   end
 
-  // BOUNDARY TESTS
-  // Step 1 beats step 0 when 196 y > 39 x, and step 2 beats step 1 when 166 y > 111 x. After an odd number of
-  // reflections the tests become >=, by adding 1 on the left.
-  logic                   reflected;
-  logic signed [TEST-1:0] long_x;
-  logic signed [TEST-1:0] long_y;
-  logic signed [TEST-1:0] margin_first;
-  logic signed [TEST-1:0] margin_second;
-  logic [1:0]             octant_step;
-  logic [3:0]             quadrant_step;
-  logic [3:0]             half_step;
-  logic [3:0]             full_step;
+  // BOUNDARY PRODUCTS
+  // Each boundary sums the shifted terms of y b - x a - 1 in a tree of 3:2 compressors. A negative term enters
+  // as its WIDTH-bit complement and the constant row makes up the difference, so no row carries sign bits.
+  // Sums wrap at TEST bits, which hold the result.
+  logic [1:0][TEST-1:0] tree_sum;
+  logic [1:0][TEST-1:0] tree_carry;
 
-  assign reflected = fold_swap ^ fold_re_negative ^ fold_im_negative;
-  assign long_x = TEST'(fold_x);
-  assign long_y = TEST'(fold_y);
+  for (genvar boundary = 0; boundary < 2; boundary++) begin : g_boundary
+    localparam logic [2*DIGITS-1:0] Y_DIGITS = recode(DENOMINATOR[boundary]);
+    localparam logic [2*DIGITS-1:0] X_DIGITS = recode(NUMERATOR[boundary]);
+    localparam logic [DIGITS-1:0]   Y_PLUS = Y_DIGITS[DIGITS-1:0];
+    localparam logic [DIGITS-1:0]   Y_MINUS = Y_DIGITS[2*DIGITS-1:DIGITS];
+    localparam logic [DIGITS-1:0]   X_PLUS = X_DIGITS[2*DIGITS-1:DIGITS];  // x is subtracted
+    localparam logic [DIGITS-1:0]   X_MINUS = X_DIGITS[DIGITS-1:0];
+    localparam int                  ROWS = $countones({Y_PLUS, Y_MINUS, X_PLUS, X_MINUS}) + 1;
 
-  assign margin_first = (long_y <<< 7) + (long_y <<< 6) + (long_y <<< 2) - (long_x <<< 5) - (long_x <<< 3) + long_x
-                        - TEST'(1) + TEST'(reflected);
-  assign margin_second = (long_y <<< 7) + (long_y <<< 5) + (long_y <<< 2) + (long_y <<< 1) - (long_x <<< 7)
-                         + (long_x <<< 4) + long_x - TEST'(1) + TEST'(reflected);
+    // -(v << k) = (~v << k) - ((2^WIDTH - 1) << k)
+    localparam logic [TEST-1:0]     ONES = TEST'({WIDTH{1'b1}});
+    localparam logic [TEST-1:0]     CORRECTION = TEST'((ONES * TEST'(Y_MINUS)) + (ONES * TEST'(X_MINUS)) + 1);
+
+    logic [TEST-1:0]  rows [ROWS];
+    logic [WIDTH-1:0] inverse_x;
+    logic [WIDTH-1:0] inverse_y;
+
+    assign inverse_x = ~fold_x;
+    assign inverse_y = ~fold_y;
+
+    // rows
+    always_comb begin
+      int row;
+
+      row = 0;
+      for (int position = 0; position < DIGITS; position++) begin
+        if (Y_PLUS[position]) begin
+          rows[row] = TEST'(fold_y) << position;
+          row++;
+        end
+        if (Y_MINUS[position]) begin
+          rows[row] = TEST'(inverse_y) << position;
+          row++;
+        end
+        if (X_PLUS[position]) begin
+          rows[row] = TEST'(fold_x) << position;
+          row++;
+        end
+        if (X_MINUS[position]) begin
+          rows[row] = TEST'(inverse_x) << position;
+          row++;
+        end
+      end
+      rows[ROWS-1] = -CORRECTION;
+    end
+
+    // Wallace reduction in place
+    always_comb begin
+      logic [TEST-1:0] work [ROWS];
+      logic [TEST-1:0] first;
+      logic [TEST-1:0] second;
+      logic [TEST-1:0] third;
+      int              count;
+      int              next;
+      int              index;
+
+      work = rows;
+      count = ROWS;
+      while (count > 2) begin
+        next = 0;
+        index = 0;
+        while (index + 2 < count) begin
+          first = work[index];
+          second = work[index+1];
+          third = work[index+2];
+          work[next] = first ^ second ^ third;
+          work[next+1] = ((first & second) | (first & third) | (second & third)) << 1;
+          next += 2;
+          index += 3;
+        end
+        while (index < count) begin
+          work[next] = work[index];
+          next++;
+          index++;
+        end
+        count = next;
+      end
+      tree_sum[boundary] = work[0];
+      tree_carry[boundary] = work[1];
+    end
+  end
+
+  // CARRY-SAVE REGISTER
+  // The low LOW columns are added before the register and only their carry is kept, which halves the flops.
+  logic [1:0][LOW:0]    low_total;
+  logic                 partial_clk;
+  logic [1:0][HIGH-1:0] partial_sum;
+  logic [1:0][HIGH-1:0] partial_carry;
+  logic [1:0]           partial_low_carry;
+  logic                 partial_swap;
+  logic                 partial_re_negative;
+  logic                 partial_im_negative;
+
+  for (genvar boundary = 0; boundary < 2; boundary++) begin : g_low
+    assign low_total[boundary] = (LOW+1)'(tree_sum[boundary][LOW-1:0]) + (LOW+1)'(tree_carry[boundary][LOW-1:0]);
+  end
+
+  ssbs_clock_gate u_partial_gate (
+    .clk        (clk),
+    .enable     (fold_valid),
+    .test_enable(scan_en),
+    .gated_clk  (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    for (int boundary = 0; boundary < 2; boundary++) begin
+      partial_sum[boundary] <= tree_sum[boundary][TEST-1:LOW];
+      partial_carry[boundary] <= tree_carry[boundary][TEST-1:LOW];
+      partial_low_carry[boundary] <= low_total[boundary][LOW];
+    end
+    partial_swap <= fold_swap;
+    partial_re_negative <= fold_re_negative;
+    partial_im_negative <= fold_im_negative;
+  end
+
+  // BOUNDARY SIGNS
+  // y b - x a is never 0 for x > 0, so its sign after subtracting 1 tells above from below. z = 0 reads as
+  // below both boundaries.
+  logic [1:0][HIGH-1:0] margin;
+  logic [1:0]           above;
+  logic [1:0]           octant_step;
+  logic [3:0]           quadrant_step;
+  logic [3:0]           half_step;
+  logic [3:0]           full_step;
+
+  for (genvar boundary = 0; boundary < 2; boundary++) begin : g_sign
+    assign margin[boundary] = partial_sum[boundary] + partial_carry[boundary] + HIGH'(partial_low_carry[boundary]);
+    assign above[boundary] = !margin[boundary][HIGH-1];
+  end
 
   always_comb begin
-    if (!margin_second[TEST-1]) begin
+    if (above[1]) begin
       octant_step = 2'd2;
-    end else if (!margin_first[TEST-1]) begin
+    end else if (above[0]) begin
       octant_step = 2'd1;
     end else begin
       octant_step = 2'd0;
@@ -115,15 +260,15 @@ module ssbs_phase_quant #(
   end
 
   // unfold
-  assign quadrant_step = fold_swap ? 4'd4 - 4'(octant_step) : 4'(octant_step);
-  assign half_step = fold_im_negative ? 4'd0 - quadrant_step : quadrant_step;
-  assign full_step = fold_re_negative ? 4'd8 - half_step : half_step;
+  assign quadrant_step = partial_swap ? 4'd4 - 4'(octant_step) : 4'(octant_step);
+  assign half_step = partial_im_negative ? 4'd0 - quadrant_step : quadrant_step;
+  assign full_step = partial_re_negative ? 4'd8 - half_step : half_step;
 
   logic step_clk;
 
   ssbs_clock_gate u_step_gate (
     .clk        (clk),
-    .enable     (fold_valid),
+    .enable     (partial_valid),
     .test_enable(scan_en),
     .gated_clk  (step_clk)
   );

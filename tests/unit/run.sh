@@ -3,7 +3,7 @@ set -e
 
 cd "$(dirname "$0")/../.."
 
-OUT=build/unit
+OUT=${UNIT_OUT:-build/unit}
 mkdir -p "$OUT"
 
 RTL="tb/models/asap7_cells.sv rtl/ssbs_clock_gate.sv"
