@@ -69,7 +69,7 @@ Ports
    * - ``cfg_rdata[31:0]``
      - out
      - ``cfg_clk``
-     - read data, valid with ``cfg_ack``, 0 otherwise
+     - read data with the ``cfg_ack`` of a read, 0 otherwise
    * - ``scan_en``, ``scan_mode``
      - in
      -
@@ -99,7 +99,7 @@ Windows and runs
 
 Firmware writes ``CONFIG`` and then ``CTRL.START``. A run has ``SSBS`` windows per sweep and ``SWEEPS`` sweeps, taken from ``CONFIG`` at the start.
 
-A strobe in port cycle ``c`` opens a window when a run is active, the block is primed, no window is open and the run still has windows to open. The next 32 samples taken into the holding register from a port cycle after ``c`` are lags 0 to 31 of the window. The window closes in the cycle after lag 31 is taken. The window's SSB index counts windows within the sweep, from 0. Lags are counted on samples taken, so a dropped sample is never a lag.
+A strobe in port cycle ``c`` is judged against the state of cycle ``c+1``. It opens a window when a run is active, the block is primed, no window is open and the run still has windows to open. A window that it opens is open from cycle ``c+2`` through the cycle in which lag 31 is taken, and the block is primed from the cycle after its 128th shift. The next 32 samples taken into the holding register from a port cycle after ``c`` are lags 0 to 31 of the window. The window's SSB index counts windows within the sweep, from 0. Lags are counted on samples taken, so a dropped sample is never a lag.
 
 A strobe that opens no window is ignored, with the status of the first row that matches:
 
@@ -115,9 +115,9 @@ A strobe that opens no window is ignored, with the status of the first row that 
    * - run active, window open
      - ``STATUS.WINDOW_STROBE``
 
-Each lag's sample, once shifted, gets 72 slots. Slot ``t`` (0 to 71) computes segment ``s = t mod 4`` of polarization ``p = (t/4) mod 2`` for hypothesis ``h = t/8``. Each completed segment increments ``SEG_COUNT``, and each lag increments ``LAG_COUNT``. This is the 32-lane schedule. The 16-lane variant is described in Plan, section Sixteen lanes, and the arithmetic in Plan, section Arithmetic. For each hypothesis and lag the block forms one 16-bit metric and stores it in bank ``h`` at metric address ``a = 32 SSB + lag``, which is word ``a >> 3``, bits ``16 (a mod 8) + 15`` down to ``16 (a mod 8)``. The first sweep writes the metric. Each later sweep adds its metric to the stored one and saturates at 65535. During the last sweep (the only one when ``SWEEPS`` is 1) each stored result is offered to the ranker.
+Each lag's sample, once shifted, gets 72 slots. Slot ``t`` (0 to 71) computes segment ``s = t mod 4`` of polarization ``p = (t/4) mod 2`` for hypothesis ``h = t/8``. Each segment increments ``SEG_COUNT`` when its slot is issued (at 16 lanes its second slot), so segments that ``ABORT`` drops are counted. Each lag increments ``LAG_COUNT``. This is the 32-lane schedule. The 16-lane variant is described in Plan, section Sixteen lanes, and the arithmetic in Plan, section Arithmetic. For each hypothesis and lag the block forms one 16-bit metric and stores it in bank ``h`` at metric address ``a = 32 SSB + lag``, which is word ``a >> 3``, bits ``16 (a mod 8) + 15`` down to ``16 (a mod 8)``. The first sweep writes the metric. Each later sweep adds its metric to the stored one and saturates at 65535. During the last sweep (the only one when ``SWEEPS`` is 1) each stored result is offered to the ranker.
 
-The run ends when the last lag of the last window has been written to its bank and offered to the ranker. In that cycle the ranker's list is copied into ``RESULT0`` to ``RESULT7``, ``STATUS.RUNNING`` falls, and ``IRQ_STATUS.DONE`` is set. ``irq`` is 1 in every cycle after one in which ``DONE`` and ``IRQ_ENABLE.DONE`` are both 1 (from release 1.2, or ``ERROR`` and ``IRQ_ENABLE.ERROR``, section Error interrupt). ``DONE`` is set exactly ``DONE_LATENCY`` cycles after the port cycle ``c`` of the run's last lag sample, when that sample shifts in cycle ``c+2`` (the value is in Plan, section Latency).
+The run ends when the last lag of the last window has been written to its bank and offered to the ranker. In that cycle the ranker's list is copied into ``RESULT0`` to ``RESULT7``, ``STATUS.RUNNING`` falls, and ``IRQ_STATUS.DONE`` is set. ``irq`` follows ``DONE`` as given in section Error interrupt. ``DONE`` is set exactly ``DONE_LATENCY`` cycles after the port cycle ``c`` of the run's last lag sample, when that sample shifts in cycle ``c+2`` (the value is in Plan, section Latency).
 
 Ranker
 ------
@@ -127,7 +127,7 @@ The ranker keeps the eight largest metrics offered during the run, each with its
 Register port
 -------------
 
-A request is ``cfg_req`` at 1 in a ``cfg_clk`` cycle, with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``. The master holds all four stable until ``cfg_ack`` has been 1 for one cycle, through any reset of either domain. ``cfg_ack`` is 1 for one cycle per access, and for a read ``cfg_rdata`` carries the data in that cycle. A request still at 1 in the cycle after ``cfg_ack`` is a new access. With no reset, an access completes within 16 ``cfg_clk`` cycles. Accesses are performed one at a time, in order, in the compute domain.
+A request is ``cfg_req`` at 1 in a ``cfg_clk`` cycle, with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``. The master holds all four stable until ``cfg_ack`` has been 1 for one cycle, through any reset of either domain. ``cfg_ack`` is 1 for one cycle per access, and for a read ``cfg_rdata`` carries the data in that cycle. A request still at 1 in the cycle after ``cfg_ack`` is a new access. With no reset, an access completes within 16 ``cfg_clk`` cycles, counted from the first cycle of the request to the acknowledge, both included. Accesses are performed one at a time, in order, in the compute domain.
 
 Register map
 ------------
@@ -167,17 +167,17 @@ Addresses are word addresses. Unmapped addresses, and bits that no field names, 
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - bit 0 ``DONE``, bit 1 ``ERROR`` (release 1.2)
+     - bit 0 ``DONE``, bit 1 ``ERROR``
    * - 0x005
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - bit 0 ``DONE``, bit 1 ``ERROR`` (release 1.2)
+     - bit 0 ``DONE``, bit 1 ``ERROR``
    * - 0x006
      - ``SEG_COUNT``
      - RO
      - 0
-     - segments computed since the last start
+     - segments issued since the last start
    * - 0x007
      - ``LAG_COUNT``
      - RO
@@ -207,9 +207,9 @@ Addresses are word addresses. Unmapped addresses, and bits that no field names, 
 Error interrupt
 ---------------
 
-From release 1.2, sample-bus and strobe faults can raise ``irq``. ``IRQ_STATUS.ERROR`` is set in the cycle in which an event sets ``STATUS.OVERRUN``, ``STATUS.EARLY_STROBE`` or ``STATUS.WINDOW_STROBE``, in every such cycle, whether or not that ``STATUS`` bit was already set. ``STATUS.COEF_BUSY`` and ``STATUS.START_BUSY`` come from firmware's own accesses and never set it. Writing ``STATUS`` does not change ``ERROR``, and writing ``IRQ_STATUS`` does not change ``STATUS``.
+Sample-bus and strobe faults can raise ``irq``. ``IRQ_STATUS.ERROR`` is set in the cycle in which an event sets ``STATUS.OVERRUN``, ``STATUS.EARLY_STROBE`` or ``STATUS.WINDOW_STROBE``, in every such cycle, whether or not that ``STATUS`` bit was already set. The event's ``STATUS`` bit and ``ERROR`` are 1 from cycle ``c+3``, where ``c`` is the port cycle of the dropped sample or of the strobe. ``STATUS.COEF_BUSY`` and ``STATUS.START_BUSY`` come from firmware's own accesses and never set it. Writing ``STATUS`` does not change ``ERROR``, and writing ``IRQ_STATUS`` does not change ``STATUS``.
 
-``irq`` is 1 in every cycle after one in which ``DONE`` and ``IRQ_ENABLE.DONE``, or ``ERROR`` and ``IRQ_ENABLE.ERROR``, are both 1. It is a register output, and its timing for ``DONE`` is that of release 1.1. ``rst_n`` clears ``ERROR`` and ``IRQ_ENABLE.ERROR``, and ``cfg_rst_n`` changes neither. In release 1.1 bit 1 of both registers reads 0 and ignores writes.
+``irq`` is 1 in every cycle after one in which ``DONE`` and ``IRQ_ENABLE.DONE``, or ``ERROR`` and ``IRQ_ENABLE.ERROR``, are both 1. It is a register output. ``rst_n`` clears ``ERROR`` and ``IRQ_ENABLE.ERROR``, and ``cfg_rst_n`` changes neither.
 
 Coefficients
 ------------
@@ -243,13 +243,13 @@ Requests that meet
      - The engine's bank accesses go first and the read takes the next free cycle. A metric being updated at that time reads as its value before or after the update (the order is free).
    * - RW1C write in the cycle a new event sets the same bit
      - the bit stays set
-   * - write of 1 to ``IRQ_STATUS.ERROR`` in the cycle of an overrun or strobe event (release 1.2)
+   * - write of 1 to ``IRQ_STATUS.ERROR`` in the cycle of an overrun or strobe event
      - ``ERROR`` stays set
-   * - overrun or strobe event while its ``STATUS`` bit is already set (release 1.2)
+   * - overrun or strobe event while its ``STATUS`` bit is already set
      - ``ERROR`` is set again
-   * - ``COEF_BUSY`` or ``START_BUSY`` event (release 1.2)
+   * - ``COEF_BUSY`` or ``START_BUSY`` event
      - ``ERROR`` unchanged
-   * - overrun in the cycle of an early or window strobe (release 1.2)
+   * - overrun in the cycle of an early or window strobe
      - each sets its ``STATUS`` bit, and ``ERROR`` is set
    * - strobe in the cycle of a sample
      - that sample is not a lag of the window
@@ -261,20 +261,20 @@ Requests that meet
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously inside the block. At power-up both must be asserted.
+Each reset is asserted asynchronously and released synchronously inside the block. Each domain leaves reset two edges of its own clock after the release, so the first sample, pass-through beat or ``cfg_req`` that it takes is the one at the third rising edge of its clock after the release (the fourth where the release meets the first edge). At power-up both must be asserted.
 
-``rst_n`` resets the compute domain: run state, windows, priming, slots in flight, every register of the map, ``irq``, the pass-through valids and the handshake state of the register bridge in both clock domains. It keeps the delay-line contents, the coefficient memory and the banks. While it is asserted no sample or pass-through beat is taken and no register access is acknowledged. An access in flight when it asserts is not acknowledged, and because the master holds its request, the access is performed once after both resets have ended, against the reset state.
+``rst_n`` resets the compute domain: run state, windows, priming, the holding register, slots in flight, every register of the map, ``irq``, the pass-through valids and the handshake state of the register bridge in both clock domains. It keeps the delay-line contents, the coefficient memory and the banks. While it is asserted no sample or pass-through beat is taken and no register access is acknowledged. An access in flight when it asserts is not acknowledged, and because the master holds its request, the access is performed once after both resets have ended, against the reset state.
 
-The bridge's compute half leaves reset only after the release of ``rst_n`` has passed through the configuration half's reset synchronizer and back through a two-flop synchronizer in ``clk``. By then the configuration half has cleared its request level, so a pulse shorter than a ``cfg_clk`` period cannot let the compute half see a request from before the reset. The first access after the release is therefore acknowledged no earlier than two ``cfg_clk`` and two ``clk`` cycles after it.
+The bridge's compute half leaves reset only after the release of ``rst_n`` has passed through the configuration half's reset synchronizer and back through a two-flop synchronizer in ``clk``. By then the configuration half has cleared its request level, so a pulse shorter than a ``cfg_clk`` period cannot let the compute half see a request from before the reset. The first access after the release is therefore acknowledged no earlier than two ``cfg_clk`` periods and two ``clk`` periods after it.
 
 Each reset must be held asserted for at least 1 ns. This is above the minimum pulse width of the synchronizers' asynchronous clear at every corner, and no other relation between the reset width and the clock periods is needed.
 
-``cfg_rst_n`` resets only the port side of the bridge. While it is asserted, ``cfg_ack`` and ``cfg_rdata`` are 0 and no new request is taken. An access already taken is completed inside the block exactly once, and its acknowledgement, with read data, is given in the first cycle after the release in which the held request is seen again. The compute domain does not see this reset.
+``cfg_rst_n`` resets only the port side of the bridge. While it is asserted, ``cfg_ack`` and ``cfg_rdata`` are 0 and no new request is taken. A request is taken at a ``cfg_clk`` edge when ``cfg_req`` was already 1 at the edge before and the previous access has ended, which is the second edge of the request when the bridge is idle. At ``cfg_rst_n`` a request is therefore taken only if that earlier edge came before the assertion, and a request not taken is a new access after the release. An access already taken is completed inside the block exactly once. Its ``cfg_ack`` rises, with read data, at the fourth ``cfg_clk`` edge after the release (the fifth where the release meets the first edge), or later if the access has not completed inside the block by then. An acknowledgement that rose before the assertion stands, and the access is not acknowledged again. The compute domain does not see this reset.
 
 Pass-through bus
 ----------------
 
-``pt_out_valid`` and ``pt_out_data`` repeat ``pt_in_valid`` and ``pt_in_data`` exactly two ``clk`` cycles later. While ``pt_out_valid`` is 0, ``pt_out_data`` holds the last beat. ``pt_out_data`` is not reset and is unknown until the first beat has passed.
+``pt_out_valid`` and ``pt_out_data`` repeat ``pt_in_valid`` and ``pt_in_data`` exactly two ``clk`` cycles later. While ``pt_out_valid`` is 0, ``pt_out_data`` holds the last beat that reached the second stage, which can be one that ``rst_n`` dropped. ``pt_out_data`` is not reset and is unknown until the first beat has passed.
 
 Integration notes
 -----------------
@@ -472,10 +472,10 @@ The rules are those of section Resets. In order:
      - takes no sample, pass-through beat or register access
    * - 3
      - releases ``rst_n`` and ``cfg_rst_n``, in either order, with both clocks running
-     - each domain leaves reset two edges of its own clock after the release, and the bridge's compute half after the release of ``rst_n`` has been seen in ``cfg_clk`` and again in ``clk``
+     - each domain leaves reset two edges of its own clock after the release, so the first sample, pass-through beat or ``cfg_req`` that it takes is the one at the third rising edge of its clock after the release (the fourth where the release meets the first edge), and the bridge's compute half after the release of ``rst_n`` has been seen in ``cfg_clk`` and again in ``clk``
    * - 4
      - may start a register access
-     - acknowledges it no earlier than two ``cfg_clk`` and two ``clk`` cycles after the release of ``rst_n``
+     - acknowledges it no earlier than two ``cfg_clk`` periods and two ``clk`` periods after the release of ``rst_n``
    * - 5
      - loads the coefficients, writes ``CONFIG`` and then ``CTRL.START``
      - is primed once 128 samples have been shifted in (``STATUS.PRIMED``), and opens windows from then on

@@ -241,7 +241,98 @@ Both components lie within 8,556,445,696, below 2^33, so 34 bits hold them.
 Phase quantizer
 ~~~~~~~~~~~~~~~
 
-The quantizer uses the rotator's constants, ``(C(k), S(k))`` for ``k`` = 0 to 15. The first quadrant is listed, and the rest follow from ``(C(k+4), S(k+4)) = (-S(k), C(k))``.
+``step(s)`` is the ``k`` in 0 to 15 for which ``k`` times 22.5 degrees is nearest to the angle of ``z(s)``. A tie goes to the lower angle. Because the boundaries lie at odd multiples of 11.25 degrees and their tangents are irrational, only ``z = 0`` can tie, and it gives step 0. The decision is exact for every ``z`` with both components within 2^33 in magnitude, which covers the whole range of the differential product.
+
+The quantizer folds ``z`` into the first octant by reflections in the axes and in the 45 degree line, which leaves integers ``0 <= y <= x <= 2^33``. Within the octant, step 1 begins at ``t1 = tan(11.25 deg)`` and step 2 at ``t2 = tan(33.75 deg)``, and the folded step is then undone by the reflections. A point on an axis or on a 45 degree line lies inside a step, so the fold needs no tie rule.
+
+Exactness
+^^^^^^^^^
+
+For each boundary ``t`` let ``L = pL/qL`` and ``R = pR/qR`` be the nearest fractions below and above ``t`` with denominators up to 2^33. They satisfy ``pR qL - pL qR = 1``, so any fraction strictly between them has a denominator of at least ``qL + qR``, which exceeds 2^33. Also ``y/x`` cannot equal ``t``. Every folded ``z`` with ``x > 0`` therefore has ``y/x <= L`` or ``y/x >= R``. For any fraction ``a/b`` strictly between ``L`` and ``R`` it follows that ``y b > x a`` exactly when ``y > t x``, and ``y b = x a`` never holds. The test is then an integer comparison, and we take its sign from ``y b - x a - 1``, which is negative for ``z = 0`` as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - boundary
+     - ``L``
+     - ``R``
+   * - 11.25 degrees
+     - 1453384460 / 7306657093
+     - 1026762197 / 5161882142
+   * - 33.75 degrees
+     - 4135119945 / 6188644339
+     - 4994196289 / 7474342946
+
+The first continued-fraction convergents of the tangents with a denominator above 2^33 lie between these neighbours and serve as a check of them. For ``t1`` (partial quotients 0; 5, 36, 1, 1, 2, 1, 2, 1, 6, 1, 1, 1, 1, 1, 7, 1, 1, 1, 4, 1, 1, 5, 2, 2, 2, 3) it is 3506908854 / 17630421377, and for ``t2`` (0; 1, 2, 73, 6, 2, 14, 4, 16, 3, 2, 3, 1, 2, 4, 1, 4, 1, 1) it is 9129316234 / 13662987285. The bit-exact model compares against these convergents.
+
+Every fraction between the neighbours has the form ``(m pL + n pR) / (m qL + n qR)`` with ``m``, ``n`` >= 1. The RTL takes from these the pair with the fewest canonical signed digits, because each digit adds a 34-bit row to the compression:
+
+.. list-table::
+   :header-rows: 1
+
+   * - boundary
+     - ``a / b`` in the RTL
+     - ``m``, ``n``
+     - signed digits of ``a`` and ``b``
+   * - 11.25 degrees
+     - 550288553999 / 2766487379584
+     - 190, 267
+     - 16 (23 for the convergent)
+   * - 33.75 degrees
+     - 1107968034752 / 1658191345659
+     - 59, 173
+     - 18 (23 for the convergent)
+
+Pipeline
+^^^^^^^^
+
+The quantizer takes one ``z`` per cycle in three stages:
+
+1. The fold registers ``x``, ``y`` and the three reflections.
+2. For each boundary the shifted rows of ``y b - x a - 1`` are compressed by 3:2 compressors into a sum and a carry word of 77 bits. A negative digit enters as the 34-bit complement of its operand, and one constant row makes up the difference. The low 34 columns are added in the same stage and only their carry is registered.
+3. The two signs give the octant step, which is unfolded and registered as ``step``.
+
+Examples
+^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``z``
+     - angle (degrees)
+     - step
+   * - ``10000 + 6684j``
+     - 33.7588
+     - 2
+   * - ``16600 + 11100j``
+     - 33.7696
+     - 2
+   * - ``-433434617 + 86225634j``
+     - 168.7487
+     - 7
+   * - ``-196 - 39j``
+     - -168.7463
+     - 9
+   * - ``196 - 39j``
+     - -11.2537
+     - 15
+   * - ``7306657093 + 1453384460j``
+     - just below 11.25
+     - 0
+   * - ``5161882142 + 1026762197j``
+     - just above 11.25
+     - 1
+   * - ``-8556445696 - 8556445696j``
+     - -135
+     - 10
+   * - ``0``
+     -
+     - 0
+
+Rotator constants
+^^^^^^^^^^^^^^^^^
+
+The rotator's constants ``(C(k), S(k))`` play no part in the step. The first quadrant is listed, and the rest follow from ``(C(k+4), S(k+4)) = (-S(k), C(k))``.
 
 .. list-table::
    :header-rows: 1
@@ -261,32 +352,6 @@ The quantizer uses the rotator's constants, ``(C(k), S(k))`` for ``k`` = 0 to 15
    * - 3
      - 196
      - 473
-
-``step(s)`` is the ``k`` that maximizes ``P(k) = Re z C(k) + Im z S(k)``. The 16 constant points are in strictly convex position, so for ``z`` other than 0 the maximum is taken by one ``k`` or by two neighbours. A tie between ``k`` and ``k+1`` (modulo 16) goes to ``k``, and this holds all the way round, so a tie between 15 and 0 gives 15. ``z = 0`` gives step 0.
-
-This rule is the definition of the step. It picks the nearest multiple of 22.5 degrees as the block's own constants measure it, and its decision boundaries lie up to 0.0196 degrees from the exact ones.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ``z``
-     - angle (degrees)
-     - step
-   * - ``16600 + 11100j``
-     - 33.7696
-     - 1 (ties 1 and 2)
-   * - ``10000 + 6684j``
-     - 33.7588
-     - 1 (the exact nearest is 2)
-   * - ``-196 - 39j``
-     - -168.7463
-     - 8 (ties 8 and 9)
-   * - ``196 - 39j``
-     - -11.2537
-     - 15 (ties 15 and 0)
-   * - ``0``
-     -
-     - 0
 
 Phase accumulation and rotation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -381,11 +446,11 @@ Latency
      - ``IRQ_STATUS.DONE`` at 1
      - ``D_done``
 
-``DONE_LATENCY = 74 + D_corr + D_align + D_comb + D_bank + D_done``. The RTL has ``D_corr`` = 5, ``D_align`` = 7, ``D_comb`` = 3, ``D_bank`` = 4 and ``D_done`` = 4, so
+``DONE_LATENCY = 74 + D_corr + D_align + D_comb + D_bank + D_done``. The RTL has ``D_corr`` = 5, ``D_align`` = 8, ``D_comb`` = 3, ``D_bank`` = 4 and ``D_done`` = 4, so
 
 ::
 
-   DONE_LATENCY = 97
+   DONE_LATENCY = 98
 
 The sum assumes that the last lag sample shifts in cycle ``c+2``. That holds when the slot issuer is idle or issues slot 71 in that cycle, as it does with samples 72 cycles apart. A last lag sample that waits in the holding register sets ``DONE`` later by the cycles it waited. The testbench measures the figure in each run that ends and fails on any difference.
 
@@ -435,13 +500,50 @@ Three reset synchronizers serve the block. Each asserts asynchronously and relea
    * - ``u_rst_cfg_sync``
      - ``cfg_clk``
      - ``rst_n``
-     - the handshake state of the bridge's configuration half
+     - the handshake state of the bridge's configuration half, and ``cfg_ack``
    * - ``u_cfg_rst_sync``
      - ``cfg_clk``
      - ``cfg_rst_n``
-     - the port side of the bridge
+     - the port side of the bridge (``port_req`` and ``cfg_ack``)
 
 The configuration reset therefore leaves the handshake alone, and an access already taken completes once.
+
+A synchronizer output falls at any point of a cycle. Where it reaches the next-state logic of registers that it does not reset, a fall just before an edge is seen by some of them and not by others, or leaves one metastable. We therefore use each output only as a synchronous reset in its own clock (and ``u_rst_cfg_sync`` also as the input of ``cfg_core_seen``), and every decision of the bridge's configuration half is formed from registers:
+
+* ``take`` is ``port_req`` with the request level and the synchronized acknowledge level both at 0. It loads the request level and the held access.
+* ``give_ack`` is ``port_req`` with the request level and the synchronized acknowledge level both at 1 and ``cfg_ack`` at 0. It loads ``cfg_ack`` and the port read data register.
+* The request level falls on the registered ``cfg_ack``, which is the acknowledge actually given.
+* The port read data register is not reset. ``cfg_rdata`` is that register ANDed with ``cfg_ack``, so its 32 bits never decide apart from ``cfg_ack``.
+
+An assertion near an edge then changes only the flops that it resets, and ``cfg_ack`` is the only one of them whose value the rest of the bridge acts on. Whichever value ``cfg_ack`` takes, the request level follows it one edge later, and the outcome matches what the master saw. The table gives the outcome for each phase of an access, where edge ``g`` is the one at which ``give_ack`` is 1 and a reset counts as asserted before an edge when its synchronizer output has fallen by then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - reset asserted before
+     - ``cfg_rst_n``
+     - ``rst_n``
+   * - the edge that captures ``cfg_req`` in ``port_req``
+     - not taken, and a new access after the release
+     - taken after both resets end and performed once
+   * - the edge that takes the request (``take`` at 1)
+     - taken, performed once, acknowledged after the release
+     - taken after both resets end and performed once
+   * - any edge while the access runs inside
+     - performed once, acknowledged after the release
+     - not acknowledged, and performed after both resets end (a second time if the compute domain had performed it)
+   * - edge ``g``
+     - ``cfg_ack`` stays 0 and the request level stays at 1, so it is acknowledged after the release. If ``cfg_ack`` rises, the access is done.
+     - ``cfg_ack`` stays 0 and the access is performed once more after both resets end. If ``cfg_ack`` rises, the access is done.
+   * - edge ``g+1``, while ``cfg_ack`` is 1
+     - the acknowledgement stands and the request level falls
+     - the acknowledgement stands
+   * - the take of a back-to-back request, which waits for the acknowledge level to fall
+     - not taken, and a new access after the release
+     - taken after both resets end and performed once
+
+With ``cfg_rst_n``, ``port_req`` is 1 again at the third ``cfg_clk`` edge after the release, so a completed access is acknowledged at the fourth. The request level now falls one ``cfg_clk`` cycle after the acknowledge rather than with it, which delays the take of a request that follows closely on the last one by one cycle.
 
 The bridge's compute half is held in reset by ``u_rst_sync`` and, after that, until the release of ``u_rst_cfg_sync`` has passed an ``ssbs_sync`` synchronizer into ``clk`` (``cfg_core_seen``). The configuration half clears its request level at a ``cfg_clk`` edge while ``u_rst_cfg_sync`` still holds it, so the compute half can never sample a request level from before the reset. Without this, an ``rst_n`` pulse shorter than a ``cfg_clk`` period let the compute half perform a held write, and the configuration half took the same request again after its own release. What each reset does at the ports is given in Interface, section Resets.
 

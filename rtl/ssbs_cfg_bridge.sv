@@ -50,11 +50,12 @@ module ssbs_cfg_bridge (
   logic [31:0] held_wdata;
   logic        ack_level;
   logic [31:0] read_hold;
+  logic [31:0] port_rdata;
 
-  // A finished access keeps its request level up until the port can acknowledge it.
-  // An access taken before a port reset is thereby answered after the release.
-  assign take = port_req & ~request_level & ~ack_seen & cfg_port_rst_n;
-  assign give_ack = port_req & request_level & ack_seen & cfg_port_rst_n & cfg_core_rst_n;
+  // take and give_ack are formed from registers only. A reset synchronizer output falls at any point of a cycle,
+  // and the registers that it does not reset would otherwise take different views of it at one edge.
+  assign take = port_req & ~request_level & ~ack_seen;
+  assign give_ack = port_req & request_level & ack_seen & ~cfg_ack;
 
   ssbs_sync u_ack_sync (
     .clk     (cfg_clk),
@@ -63,12 +64,14 @@ module ssbs_cfg_bridge (
     .sync_out(ack_seen)
   );
 
+  // The request level falls on the acknowledge actually given. An acknowledge lost to a port reset
+  // leaves it at 1, and the access is answered once the held request is seen after the release.
   always_ff @(posedge cfg_clk) begin
     if (!cfg_core_rst_n) begin
       request_level <= 1'b0;
     end else if (take) begin
       request_level <= 1'b1;
-    end else if (give_ack) begin
+    end else if (cfg_ack) begin
       request_level <= 1'b0;
     end
   end
@@ -81,15 +84,23 @@ module ssbs_cfg_bridge (
     end
   end
 
+  // PORT ACKNOWLEDGE
   always_ff @(posedge cfg_clk) begin
-    if (!cfg_port_rst_n) begin
+    if (!cfg_port_rst_n || !cfg_core_rst_n) begin
       cfg_ack <= 1'b0;
-      cfg_rdata <= '0;
     end else begin
       cfg_ack <= give_ack;
-      cfg_rdata <= give_ack ? read_hold : 32'd0;
     end
   end
+
+  always_ff @(posedge cfg_clk) begin
+    if (give_ack) begin
+      port_rdata <= read_hold;
+    end
+  end
+
+  // The read data register is not reset but masked by cfg_ack, so its bits never decide apart from cfg_ack.
+  assign cfg_rdata = port_rdata & {32{cfg_ack}};
 
   // COMPUTE HALF
   logic request_seen;

@@ -22,8 +22,10 @@ module ssbs_phase_quant #(
   localparam int          TEST = WIDTH + 43;
   localparam int          LOW = 34;  // columns added before the carry-save register
   localparam int          HIGH = TEST - LOW;
-  localparam logic [43:0] NUMERATOR [2] = '{44'd550288553999, 44'd1107968034752};
-  localparam logic [43:0] DENOMINATOR [2] = '{44'd2766487379584, 44'd1658191345659};
+  localparam logic [43:0] NUMERATOR_FIRST = 44'd550288553999;
+  localparam logic [43:0] DENOMINATOR_FIRST = 44'd2766487379584;
+  localparam logic [43:0] NUMERATOR_SECOND = 44'd1107968034752;
+  localparam logic [43:0] DENOMINATOR_SECOND = 44'd1658191345659;
 
   // Canonical signed digits, minus digits in the upper half
   function automatic logic [2*DIGITS-1:0] recode(input logic [43:0] constant);
@@ -120,8 +122,8 @@ module ssbs_phase_quant #(
   logic [1:0][TEST-1:0] tree_carry;
 
   for (genvar boundary = 0; boundary < 2; boundary++) begin : g_boundary
-    localparam logic [2*DIGITS-1:0] Y_DIGITS = recode(DENOMINATOR[boundary]);
-    localparam logic [2*DIGITS-1:0] X_DIGITS = recode(NUMERATOR[boundary]);
+    localparam logic [2*DIGITS-1:0] Y_DIGITS = recode(boundary == 0 ? DENOMINATOR_FIRST : DENOMINATOR_SECOND);
+    localparam logic [2*DIGITS-1:0] X_DIGITS = recode(boundary == 0 ? NUMERATOR_FIRST : NUMERATOR_SECOND);
     localparam logic [DIGITS-1:0]   Y_PLUS = Y_DIGITS[DIGITS-1:0];
     localparam logic [DIGITS-1:0]   Y_MINUS = Y_DIGITS[2*DIGITS-1:DIGITS];
     localparam logic [DIGITS-1:0]   X_PLUS = X_DIGITS[2*DIGITS-1:DIGITS];  // x is subtracted
