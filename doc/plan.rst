@@ -694,7 +694,7 @@ A 2:1 core of 49,140 um2 is 156.75 um tall, or 580.6 rows of 0.27 um. 581 rows i
 RTL freeze
 ~~~~~~~~~~
 
-RTL freeze is declared at commit 7c42895, and the outline is fixed from then on. Later RTL changes need a reason from a report, a review or a failing test.
+RTL freeze is declared at commit 7c42895, and the outline is fixed from then on. Later RTL changes need a reason from a report, a review or a failing test. The outline stays fixed through every later RTL change, which the run records list with their reasons.
 
 Regions
 ~~~~~~~
@@ -990,15 +990,10 @@ A run of the testbench may name several tests, separated by commas (``+test=satu
 
 Unit testbenches check the quantizer and the rotator against model vectors. Project scripts run a scan shift through each chain, a four-state reset simulation in which no control output is unknown after reset, and the floorplan checks (outline, utilization, pin sides, macro orientation, routing layers, chain count, SLVT share). Results other than the measured figures above go to the run table.
 
-Release 1.2: error interrupt
-----------------------------
+Error interrupt
+---------------
 
-Release 1.2 lets sample-bus and strobe faults raise ``irq`` (Interface, section Error interrupt). The change is made as an ECO on release 1.1.1's routed database, as a change after tape-out would be made. Every cell, wire and timing figure that the change does not need is kept, and the block is not implemented again from the changed RTL.
-
-Register file
-~~~~~~~~~~~~~
-
-``ssbs_regs`` gains two registers and about a dozen gates, all on the free-running leaf that clocks ``done``, ``irq`` and the sticky bits.
+Sample-bus and strobe faults can raise ``irq`` (Interface, section Error interrupt). The register file holds the interrupt's two registers on the free-running leaf that clocks ``done``, ``irq`` and the sticky bits.
 
 .. list-table::
    :header-rows: 1
@@ -1010,19 +1005,7 @@ Register file
      - set by ``overrun_event``, ``early_strobe_event`` or ``window_strobe_event``, else cleared by a write of 1 to ``IRQ_STATUS`` bit 1, else held
    * - ``irq_error_enable``
      - ``IRQ_ENABLE`` bit 1 on a write, else held
-   * - ``irq`` (changed)
+   * - ``irq``
      - ``done & irq_enable | irq_error & irq_error_enable``
 
-The three events are the same registered pulses that set ``STATUS`` bits 8 to 10, so ``ERROR`` is set in the cycle in which those bits are. Read data bit 1 of addresses 0x004 and 0x005 returns the new registers. ``COEF_BUSY`` and ``START_BUSY`` are left out of the OR.
-
-ECO structure
-~~~~~~~~~~~~~
-
-The frozen design (release 1.1.1) keeps its RTL, constraints, testbench and stage scripts, so make rebuilds its database. The change lives in ``eco/``:
-
-* ``eco/rtl.patch`` and ``eco/bench.patch``, applied by ``make eco1-src`` to a copy of the RTL, testbench, model and ``design.json`` in ``build/eco1/src``. The copy is resynthesized with the frozen synthesis script for the equivalence check (``make eco1-synth``).
-* The base check (``make eco1-base-check``). The ECO starts only when the frozen design's own sign-off has passed on the rebuild, its views equal the committed ones, and each stage's digest of placement and wires equals the one committed from release 1.1.1's release build (``eco/base_digest.tsv``).
-* The ECO stages on the frozen final database: patch, route, second round and final, each with its own script and database under ``build/eco1``.
-* ``signoff/ssbs_eco1.toml``, with the locked limits, the patched copy's design and bench, a ``[frozen]`` table against the frozen final database, and the ECO's own goals (no base cell moved, at most 100 cells added, removed or resized).
-
-Repair margins are those of release 1.1's ECO rounds: 5% OCV, 27 ps and 8 ps of uncertainty on ``clk`` and 120 ps on ``cfg_clk``, and an 8 ps hold margin. New paths are repaired to 12 ps of hold at FF on estimated wires, the 8 ps margin plus the largest loss that extraction took from a repaired path in release 1.1's rounds, and a second round on the new paths runs after the route if any is below 8 ps.
+The three events are the same registered pulses that set ``STATUS`` bits 8 to 10, so ``ERROR`` is set in the cycle in which those bits are. Read data bit 1 of addresses 0x004 and 0x005 returns the two registers. ``COEF_BUSY`` and ``START_BUSY`` are left out of the OR.

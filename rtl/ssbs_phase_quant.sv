@@ -177,7 +177,9 @@ module ssbs_phase_quant #(
       int              next;
       int              index;
 
-      work = rows;
+      for (int row = 0; row < ROWS; row++) begin
+        work[row] = rows[row];
+      end
       count = ROWS;
       while (count > 2) begin
         next = 0;
@@ -226,11 +228,11 @@ module ssbs_phase_quant #(
   );
 
   always_ff @(posedge partial_clk) begin
-    for (int boundary = 0; boundary < 2; boundary++) begin
-      partial_sum[boundary] <= tree_sum[boundary][TEST-1:LOW];
-      partial_carry[boundary] <= tree_carry[boundary][TEST-1:LOW];
-      partial_low_carry[boundary] <= low_total[boundary][LOW];
-    end
+    partial_sum[0] <= tree_sum[0][TEST-1:LOW];
+    partial_sum[1] <= tree_sum[1][TEST-1:LOW];
+    partial_carry[0] <= tree_carry[0][TEST-1:LOW];
+    partial_carry[1] <= tree_carry[1][TEST-1:LOW];
+    partial_low_carry <= {low_total[1][LOW], low_total[0][LOW]};
     partial_swap <= fold_swap;
     partial_re_negative <= fold_re_negative;
     partial_im_negative <= fold_im_negative;
