@@ -68,7 +68,7 @@
       "+test=collide",
       "+test=pss",
       "+test=saturate,rank_ties",
-      "+test=rst_short"
+      "+test=rst_short,rst_sweep"
     ]
   },
   "spec": "doc/plan.rst",

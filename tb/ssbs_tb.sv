@@ -3,7 +3,7 @@
 module ssbs_tb;
 
   // SETTINGS
-  localparam int DONE_LATENCY = 97;          // from the plan, section Latency
+  localparam int DONE_LATENCY = 98;          // from the plan, section Latency
   localparam logic [31:0] ID_VALUE = 32'h5353_4201;
   localparam int ACCESS_LIMIT = 16;          // cfg_clk cycles
   localparam real CFG_HIGH_NS = 2.034;
@@ -354,6 +354,23 @@ module ssbs_tb;
       cfg_ack_before = cfg_ack;
     end
   end
+
+  // BRIDGE DECISIONS
+  // take and give_ack steer all of the bridge's port registers at one edge, so they must change only at a
+  // cfg_clk edge. A change between edges, as from a reset synchronizer's asynchronous clear, would reach those
+  // registers at different times in silicon, where a zero-delay run still sees one decision.
+  int bridge_changes = 0;                    // changes of take or give_ack between cfg_clk edges
+
+  always @(dut.u_cfg_bridge.take or dut.u_cfg_bridge.give_ack)
+    if (cfg_armed && $realtime != cfg_edge_time) begin
+      bridge_changes++;
+      if (bridge_changes <= 8)
+        defer_error($sformatf("u_cfg_bridge take %b give_ack %b at %0.3f ns, %0.3f ns after a cfg_clk edge",
+                              dut.u_cfg_bridge.take, dut.u_cfg_bridge.give_ack, $realtime,
+                              $realtime - cfg_edge_time));
+      else
+        deferred_errors++;
+    end
 
   // REGISTER PORT MASTER
   // The request is held until cfg_ack has been seen, through any reset, and dropped in the cycle after it.
@@ -1452,6 +1469,16 @@ module ssbs_tb;
     pt_drive_valid = 1;
   endtask
 
+  // A request close behind the last acknowledge waits for the request level to fall, so the shortest access,
+  // which the in-flight resets are timed from, is measured on requests after an idle port.
+  task automatic isolated_reads();
+    logic [31:0] value;
+    repeat (4) begin
+      repeat (8) @(negedge cfg_clk);
+      reg_read(REG_ID, value);
+    end
+  endtask
+
   // rst_n asserted `offset` cfg_clk cycles after the capture edge of an access
   task automatic compute_reset_during_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                                              input real offset, input real release_phase,
@@ -1484,7 +1511,7 @@ module ssbs_tb;
     load_case(directed_case("rst_compute"));
     prepare_case();
     full_case_run(0, 0, seen);
-    reg_read(REG_ID, value);
+    isolated_reads();
     span = cfg_latency_min - 1.0;
     if (span < 1.0)
       fail($sformatf("bench: an access takes %0d cfg_clk cycles, too few to reset it in flight", cfg_latency_min));
@@ -1666,7 +1693,7 @@ module ssbs_tb;
     prepare_case();
     full_case_run(0, 0, seen);
     latency_base = seen - 1 - port_cycle(last_lag_line) - model_wait;
-    reg_read(REG_ID, value);
+    isolated_reads();
     span = cfg_latency_min - 1.0;
     if (span < 1.0)
       fail($sformatf("bench: an access takes %0d cfg_clk cycles, too few to reset it in flight", cfg_latency_min));
@@ -2230,6 +2257,216 @@ module ssbs_tb;
     expect_irq(0, "after rst_n");
   endtask
 
+  // RESET SWEEP
+  // Each reset alone is asserted in every cfg_clk cycle of an access, from the request's first cycle to the one
+  // after its acknowledge, at offsets just after an edge, either side of the falling edge and just before an edge.
+  localparam int SWEEP_START = 0;            // write of CTRL.START, which a second execution turns into START_BUSY
+  localparam int SWEEP_COEF_WRITE = 1;
+  localparam int SWEEP_COEF_READ = 2;
+  localparam int SWEEP_ENABLE_READ = 3;      // read of IRQ_ENABLE, which rst_n clears
+  localparam logic [11:0] SWEEP_COEF = REG_COEF + 12'h02B;
+  localparam logic [11:0] SWEEP_NEIGHBOUR = REG_COEF + 12'h02A;
+
+  bit          sweep_watch = 0;
+  bit          sweep_traffic = 0;
+  bit          sweep_sampling = 0;
+  bit          sweep_cfg_reset_before = 0;   // cfg_rst_n low at the last cfg_clk edge
+  bit          sweep_reset_before = 0;       // rst_n low at the last cfg_clk edge
+  int          sweep_acks = 0;
+  logic [31:0] sweep_coef_value;
+
+  // A port output sampled at an edge was registered at the edge before, so it must be 0 if a reset was low then.
+  always @(posedge cfg_clk) begin
+    if (sweep_watch && sweep_cfg_reset_before && (cfg_ack !== 1'b0 || cfg_rdata !== 32'h0))
+      fail($sformatf("cfg_ack %b and cfg_rdata 0x%08h at a cfg_clk edge while cfg_rst_n is asserted",
+                     cfg_ack, cfg_rdata));
+    if (sweep_watch && sweep_reset_before && cfg_ack !== 1'b0)
+      fail("cfg_ack at a cfg_clk edge while rst_n is asserted");
+    sweep_cfg_reset_before = !cfg_rst_n;
+    sweep_reset_before = !rst_n;
+  end
+
+  always @(negedge cfg_clk)
+    if (cfg_ack === 1'b1)
+      sweep_acks++;
+
+  task automatic sweep_samples();
+    sweep_sampling = 1;
+    while (sweep_traffic) begin
+      @(negedge clk);
+      smp_valid = 1;
+      smp_data = $urandom;
+      @(negedge clk);
+      smp_valid = 0;
+      repeat (70) @(negedge clk);
+    end
+    sweep_sampling = 0;
+  endtask
+
+  function automatic string sweep_name(input int kind);
+    case (kind)
+      SWEEP_START: return "START write";
+      SWEEP_COEF_WRITE: return "COEF write";
+      SWEEP_COEF_READ: return "COEF read";
+      default: return "IRQ_ENABLE read";
+    endcase
+  endfunction
+
+  // One access, with rst_n or cfg_rst_n asserted `delay` ns after the cfg_clk edge that begins the request's first
+  // cycle, for `hold` cycles and 1.1 ns. A negative delay runs the access without a reset. `early` tells that the
+  // acknowledge was seen before the reset was released.
+  task automatic sweep_access(input int kind, input bit cfg_side, input real delay, input int hold,
+                              output bit early, output int latency);
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] previous;
+    logic [31:0] read_data;
+    logic [31:0] value;
+    logic [31:0] expected;
+    realtime     acked;
+    realtime     released;
+    int          acks;
+    bit          cleared;
+    bit          reset_state;
+    string       reset_name;
+    string       what;
+
+    // Setup
+    reset_name = cfg_side ? "cfg_rst_n" : "rst_n";
+    what = $sformatf("%s, %s asserted %0.3f ns after the edge that begins the request's first cycle",
+                     sweep_name(kind), reset_name, delay);
+    if (delay < 0.0)
+      what = $sformatf("%s without a reset", sweep_name(kind));
+    write = kind == SWEEP_START || kind == SWEEP_COEF_WRITE;
+    address = kind == SWEEP_START ? REG_CTRL : kind == SWEEP_ENABLE_READ ? REG_IRQ_ENABLE : SWEEP_COEF;
+    previous = sweep_coef_value;
+    data = kind == SWEEP_START ? CTRL_START : ~sweep_coef_value;
+    if (kind == SWEEP_ENABLE_READ)
+      reg_write(REG_IRQ_ENABLE, IRQ_FIELDS);
+
+    // Access and reset
+    @(posedge cfg_clk);
+    acks = sweep_acks;
+    released = $realtime + 1.0e6;
+    fork
+      begin
+        @(negedge cfg_clk);
+        cfg_issue(write, address, data);
+        cfg_complete(read_data);
+        acked = $realtime;
+        latency = cfg_latency;
+      end
+      begin
+        if (delay >= 0.0) begin
+          #(delay);
+          if (cfg_side)
+            cfg_rst_n = 0;
+          else
+            rst_n = 0;
+          #(hold * CFG_PERIOD_NS + 1.1);
+          if (cfg_side)
+            cfg_rst_n = 1;
+          else
+            rst_n = 1;
+          released = $realtime;
+        end
+      end
+    join
+    repeat (4) @(negedge cfg_clk);
+    if (sweep_acks - acks != 1)
+      fail($sformatf("%s: acknowledged %0d times", what, sweep_acks - acks));
+
+    // With rst_n, an access acknowledged before the release was performed before the reset cleared its effect,
+    // and one acknowledged after it was performed against the reset state.
+    early = acked < released;
+    cleared = delay >= 0.0 && !cfg_side && early;
+    reset_state = delay >= 0.0 && !cfg_side && !early;
+    case (kind)
+      SWEEP_START: begin
+        reg_read(REG_STATUS, value);
+        if (value[12])
+          fail($sformatf("%s: START performed twice (STATUS 0x%08h)", what, value));
+        if (value[0] && cleared)
+          fail($sformatf("%s: START acknowledged before the reset was performed again after it", what));
+        if (!value[0] && !cleared)
+          fail($sformatf("%s: START not performed", what));
+        if ((value & STATUS_STICKY) != 0)
+          fail($sformatf("%s: STATUS 0x%08h has a sticky bit set", what, value));
+        if (value[0])
+          reg_write(REG_CTRL, CTRL_ABORT);
+      end
+      SWEEP_COEF_WRITE: begin
+        reg_read(SWEEP_COEF, value);
+        if (value === previous)
+          fail($sformatf("%s: the word kept 0x%08h", what, value));
+        if (value !== data)
+          fail($sformatf("%s: the word reads 0x%08h, neither 0x%08h nor 0x%08h", what, value, previous, data));
+        sweep_coef_value = data;
+      end
+      SWEEP_COEF_READ: begin
+        if (read_data !== sweep_coef_value)
+          fail($sformatf("%s: read 0x%08h, expected 0x%08h", what, read_data, sweep_coef_value));
+      end
+      default: begin
+        expected = reset_state ? 32'h0 : IRQ_FIELDS;
+        if (read_data !== expected)
+          fail($sformatf("%s: read 0x%08h, expected 0x%08h", what, read_data, expected));
+      end
+    endcase
+  endtask
+
+  task automatic test_rst_sweep();
+    real         offsets [4] = '{0.03, 1.2, 2.9, 4.04};
+    logic [31:0] neighbour;
+    bit          early;
+    int          latency;
+    int          cycles;
+    int          ignored;
+    int          points;
+    int          late;
+    int          changes;
+    int          point;
+    string       reset_name;
+    power_up();
+    reg_expect(REG_ID, ALL, ID_VALUE, "ID");
+    neighbour = 32'h3C5A_E196;
+    sweep_coef_value = 32'h96E1_5A3C;
+    reg_write(SWEEP_NEIGHBOUR, neighbour);
+    reg_write(SWEEP_COEF, sweep_coef_value);
+    sweep_traffic = 1;
+    fork
+      sweep_samples();
+    join_none
+    sweep_watch = 1;
+
+    point = 0;
+    for (int side = 0; side < 2; side++)
+      for (int kind = 0; kind < 4; kind++) begin
+        // The longest access so far sets the range, because the latency moves with the phase of clk.
+        sweep_access(kind, side[0], -1.0, 0, early, latency);
+        cycles = (latency > cfg_latency_max ? latency : cfg_latency_max) + 2;
+        points = 0;
+        late = 0;
+        changes = bridge_changes;
+        for (int cycle = 0; cycle < cycles; cycle++)
+          foreach (offsets[index]) begin
+            sweep_access(kind, side[0], cycle * CFG_PERIOD_NS + offsets[index], 2 + point % 3, early, ignored);
+            points++;
+            point++;
+            late += !early;
+          end
+        reset_name = side ? "cfg_rst_n" : "rst_n";
+        $display("%s, %s: %0d points in %0d cycles, %0d acknowledged after the release, %0d bridge changes",
+                 reset_name, sweep_name(kind), points, cycles, late, bridge_changes - changes);
+      end
+
+    sweep_watch = 0;
+    sweep_traffic = 0;
+    wait (!sweep_sampling);
+    reg_expect(SWEEP_NEIGHBOUR, ALL, neighbour, "coefficient word beside the swept one");
+  endtask
+
   // MAIN
   // A run may name several tests, separated by commas, to stay within the twelve runs that sign-off allows.
   task automatic run_test(input string test);
@@ -2259,6 +2496,8 @@ module ssbs_tb;
       test_error_strobes();
     else if (test == "error_resets")
       test_error_resets();
+    else if (test == "rst_sweep")
+      test_rst_sweep();
     else
       test_case(test);
   endtask
