@@ -18,7 +18,7 @@ Each fault below was shown on Plan with a concrete failing case, and Plan was ch
      - high
      - The step is the exact nearest multiple of 22.5 degrees, as the requirements state, and only ``z = 0`` can tie (step 0). Each boundary is decided as the sign of ``y b - x a`` on the folded ``z``, with ``a/b`` between the tangent's nearest fractions of denominator up to 2^33, which is exact over the whole 34-bit range of ``z``. The quantizer takes three stages, so ``D_align`` is 8 and ``DONE_LATENCY`` 98 (Plan, sections Phase quantizer and Latency).
      - ``dr1_quant`` (points one unit either side of each boundary, the sliver, ``z = 0``, each axis) and the quantizer unit testbench
-     - unit testbench passes. In the bench ``dr1_quant`` matches all results and metrics, and fails only the latency check while the testbench still expects 97
+     - passes (unit testbench, and ``dr1_quant`` and ``quant_nearest`` in the bench), while the previous quantizer fails the unit testbench on ``10000 + 6684j`` (step 1) and ``quant_nearest`` on ``RESULT0`` (0x80000257 against 0x80000251)
    * - DR-2
      - Reading "each product rounded half up" as rounding each product gives 2 for ``S = 2 - 1j`` rotated by -22.5 degrees, where one rounding of the sum gives 1. The two readings differ on about a quarter of all components.
      - medium
@@ -138,28 +138,34 @@ Each fault below was shown on Plan with a concrete failing case, and Plan was ch
      - high
      - The new flops hang on the free-running leaf that clocks ``done``, ``irq`` and the sticky bits, and the patch stage stops if the clock path it picks passes a clock gate.
      - ``make eco1-reset-xcheck`` (four-state reset with the patched register file), ``gatesim`` of ``signoff/ssbs_eco1.toml`` with ``error_strobes`` (early strobes), and the patch stage's clock check
-     - met on both ECO layouts: reset simulation and gatesim pass; the clock check stopped with FLW-0202 when pointed at a register behind ``g_bank[8].u_bank.u_word_gate.u_icg``
+     - met on both ECO layouts of release 1.2 (commit 161c64c): reset simulation and gatesim pass; the clock check stopped with FLW-0202 when pointed at a register behind ``g_bank[8].u_bank.u_word_gate.u_icg``
    * - R2-2
      - Only ``equiv`` and ``rtl`` were planned as proof, and both compare the netlist with the patched RTL. The release 1.1 bench knows nothing of ``ERROR``, so it passes a wrong patch (``ERROR`` set by ``COEF_BUSY``, cleared by a write in the cycle of an event, ``irq`` a cycle early).
      - high
      - The interface, bench and bench runs change with the RTL, as ``eco/bench.patch`` beside ``eco/rtl.patch``, with directed tests of each case within the twelve runs.
      - ``error_irq``, ``error_strobes`` and ``error_resets``; bench, coverage and mutants of the patched copy in CI (``make eco1-function``)
-     - met: all twelve runs pass on the patched copy, and nine wrong register files (each case above among them) each failed at least one run
+     - met: the bench's error tests are part of the testbench since release 1.3 and pass; on release 1.2's patched copy all twelve runs passed, and nine wrong register files (each case above among them) each failed at least one run
    * - R2-3
      - ``[frozen]`` compares the ECO with the database that it started from, so an ECO on a rebuild that differs from the signed-off release (another machine, or an ECO route that fell back to a full route) still passes.
      - high
      - The base is release 1.1.1, whose build repeats. ``make eco1-base-check`` needs the frozen design's sign-off to pass, its views to equal the committed ones and each stage's digest to equal ``eco/base_digest.tsv`` from release 1.1.1's release build, before the patch runs.
      - ``make eco1-base-check``; ``tests/base_check_selftest.sh`` in ``make ci``
-     - met: 18 of 18 stages equal on the candidate build and on a build from an empty folder on a replaced machine; the check failed on a moved flip-flop and on a failing frozen sign-off
+     - release 1.2's ECO layouts only (commit 161c64c); release 1.3 is laid out from the RTL, so the check does not apply to it. met: 18 of 18 stages equal on the candidate build and on a build from an empty folder on a replaced machine; the check failed on a moved flip-flop and on a failing frozen sign-off
    * - R2-4
      - One repair round on estimated wires leaves a new hold path at about +4 ps after extraction, and release 1.1's ECO routes rerouted untouched nets and took 5 to 9 ps of hold from them, which a repair limited to new paths cannot restore.
      - high
      - New paths are repaired to 12 ps at FF, with a second round after extraction below 8 ps. The ECO route holds every kept wire as ``FIXED`` and joins the router's pin splits (``eco/route.tcl``), and ``make eco1-wires`` fails on any rerouted net outside the touched list.
      - ``make eco1-wires``; ``eco/round2.tcl``; ``make eco1-boundary-report`` against the base's figures
-     - partly met on the second ECO layout: 0 untouched nets rerouted, every new path at least +13.7 ps of hold after extraction, and the boundary report's comparison passes within 0.5 ps; the timing models miss 0.5 ps on ``scan_out[13]`` (9.1 ps, a touched net) and ``scan_in[14]`` (0.69 ps) (runs/release_1_2.rst, section Boundary)
+     - release 1.2's ECO layouts only (commit 161c64c); release 1.3 is laid out from the RTL, so the check does not apply to it. partly met on the second ECO layout: 0 untouched nets rerouted, every new path at least +13.7 ps of hold after extraction, and the boundary report's comparison passes within 0.5 ps; the timing models miss 0.5 ps on ``scan_out[13]`` (9.1 ps, a touched net) and ``scan_in[14]`` (0.69 ps) (runs/release_1_2.rst, section Boundary)
    * - R2-5
      - The sign-off DRC draws a fifth of the windows by seed, and with the same seed it draws the windows that release 1.1 passed, so a spacing error in the patch could still give SIGNOFF PASS.
      - medium
      - Further seeds run until every window holding a new cell or a touched wire has been drawn, at most 24 draws, and the record lists the windows and seeds.
      - ``make eco1-drc-draws``
-     - not met yet: nine draws (the sign-off run's and seeds 1 to 8) passed with 0 violations and covered 21 of the 33 windows that hold a new cell or a touched wire (runs/release_1_2.rst, section DRC windows)
+     - release 1.2's ECO layouts only (commit 161c64c); release 1.3 is laid out from the RTL, so the check does not apply to it. not met yet: nine draws (the sign-off run's and seeds 1 to 8) passed with 0 violations and covered 21 of the 33 windows that hold a new cell or a touched wire (runs/release_1_2.rst, section DRC windows)
+   * - R3-1
+     - The register bridge formed ``take`` and ``give_ack`` with the outputs of the reset synchronizers, which fall at any point of a ``cfg_clk`` cycle, and those decisions fed 79 registers that the resets do not clear. A ``cfg_rst_n`` assertion just before the take edge could raise the request level with part of the held access from the previous one, and one just before the acknowledge edge could clear the request level while ``cfg_ack`` took the reset, so the held request was performed a second time after the release. With ``rst_n``, ``cfg_rdata`` was 32 decisions beside the one for ``cfg_ack``. A zero-delay simulation takes one decision for all of them, so the bench passed.
+     - high
+     - ``take`` and ``give_ack`` are formed from registers only, the request level falls on the registered ``cfg_ack``, ``cfg_ack`` keeps its own synchronous resets, and ``cfg_rdata`` is an unreset read-data register masked by ``cfg_ack`` (Plan, section Clocks, resets and modes). No reset synchronizer output reaches the next-state logic of a register that it does not reset.
+     - a check in every bench test that ``take`` and ``give_ack`` change only at ``cfg_clk`` edges, and ``rst_sweep`` (each reset alone at four offsets in every cycle of a ``START`` write, a coefficient write, a coefficient read and a register read, each checked performed and acknowledged exactly once)
+     - passes (bench). On the previous bridge the edge check fired 48 times in ``rst_sweep`` and also failed ``rst_compute`` and ``rst_cfg``. Bridges whose request level falls on ``give_ack``, or is cleared by ``cfg_rst_n``, fail ``rst_sweep`` with ``START`` performed twice. The race itself needs real delays and is not simulated.
