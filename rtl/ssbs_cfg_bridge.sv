@@ -57,6 +57,19 @@ module ssbs_cfg_bridge (
   assign take = port_req & ~request_level & ~ack_seen;
   assign give_ack = port_req & request_level & ack_seen & ~cfg_ack;
 
+`ifndef SYNTHESIS
+  // Simulation check that the two decisions change only at a cfg_clk edge. A change between edges would reach
+  // the registers that they steer at different times in silicon, though a zero-delay run sees one decision.
+  realtime decision_edge_time = 0.0;
+
+  always @(posedge cfg_clk)
+    decision_edge_time = $realtime;
+
+  always @(take or give_ack)
+    if ($realtime != decision_edge_time)
+      $error("cfg bridge: take or give_ack changed %0.3f ns after a cfg_clk edge", $realtime - decision_edge_time);
+`endif
+
   ssbs_sync u_ack_sync (
     .clk     (cfg_clk),
     .rst_n   (cfg_core_rst_n),

@@ -355,23 +355,6 @@ module ssbs_tb;
     end
   end
 
-  // BRIDGE DECISIONS
-  // take and give_ack steer all of the bridge's port registers at one edge, so they must change only at a
-  // cfg_clk edge. A change between edges, as from a reset synchronizer's asynchronous clear, would reach those
-  // registers at different times in silicon, where a zero-delay run still sees one decision.
-  int bridge_changes = 0;                    // changes of take or give_ack between cfg_clk edges
-
-  always @(dut.u_cfg_bridge.take or dut.u_cfg_bridge.give_ack)
-    if (cfg_armed && $realtime != cfg_edge_time) begin
-      bridge_changes++;
-      if (bridge_changes <= 8)
-        defer_error($sformatf("u_cfg_bridge take %b give_ack %b at %0.3f ns, %0.3f ns after a cfg_clk edge",
-                              dut.u_cfg_bridge.take, dut.u_cfg_bridge.give_ack, $realtime,
-                              $realtime - cfg_edge_time));
-      else
-        deferred_errors++;
-    end
-
   // REGISTER PORT MASTER
   // The request is held until cfg_ack has been seen, through any reset, and dropped in the cycle after it.
   bit     cfg_busy = 0;
@@ -2425,7 +2408,6 @@ module ssbs_tb;
     int          ignored;
     int          points;
     int          late;
-    int          changes;
     int          point;
     string       reset_name;
     power_up();
@@ -2448,7 +2430,6 @@ module ssbs_tb;
         cycles = (latency > cfg_latency_max ? latency : cfg_latency_max) + 2;
         points = 0;
         late = 0;
-        changes = bridge_changes;
         for (int cycle = 0; cycle < cycles; cycle++)
           foreach (offsets[index]) begin
             sweep_access(kind, side[0], cycle * CFG_PERIOD_NS + offsets[index], 2 + point % 3, early, ignored);
@@ -2457,8 +2438,8 @@ module ssbs_tb;
             late += !early;
           end
         reset_name = side ? "cfg_rst_n" : "rst_n";
-        $display("%s, %s: %0d points in %0d cycles, %0d acknowledged after the release, %0d bridge changes",
-                 reset_name, sweep_name(kind), points, cycles, late, bridge_changes - changes);
+        $display("%s, %s: %0d points in %0d cycles, %0d acknowledged after the release",
+                 reset_name, sweep_name(kind), points, cycles, late);
       end
 
     sweep_watch = 0;
