@@ -1342,6 +1342,66 @@ module ssbs_tb;
     $display("%0d metrics outside the run kept their values", index);
   endtask
 
+  // RB_ADDR reads of words outside the run, with the request placed from four cycles before each bank's write
+  // cycle to four after it. The read takes a lane that holds another value in the word being written, so a read
+  // let into the write cycle returns that word's lane instead.
+  task automatic readback_write_sweep(input longint write_delay);
+    logic [31:0] data;
+    logic [15:0] expected;
+    int          hazard;
+    int          step;
+    int          bank;
+    int          offset;
+    int          lag;
+    int          address;
+    int          runs;
+    longint      capture;
+    longint      seen;
+
+    record_bank_image();
+    hazard = int'(BANK_WRITE - READBACK_REQUEST - write_delay);
+    step = 0;
+    runs = 0;
+    while (step < 81 && runs < 6) begin
+      check_case_timing(1);
+      start_case_run(1);
+      runs++;
+      for (int line = model_first_window_line; line < sample_count && step < 81; line++) begin
+        if (model_window[line] != 0)
+          continue;
+        bank = step % 9;
+        offset = step / 9 - 4;
+        capture = stream_start + model_line_shift[line] + hazard + 8 * bank + offset;
+        if (capture < clk_edges + 12)
+          continue;
+        if (capture > port_cycle(last_lag_line))
+          break;
+
+        // Address outside the run whose lane differs from the written word
+        lag = line - model_first_window_line;
+        address = -1;
+        for (int candidate = 32; candidate < 2048 && address < 0; candidate++)
+          if (bank_known[bank][candidate] && bank_known[bank][(lag & ~7) + candidate % 8]
+              && bank_image[bank][candidate] !== bank_image[bank][(lag & ~7) + candidate % 8])
+            address = candidate;
+        if (address < 0 || find_metric(bank, address) >= 0)
+          fail($sformatf("bench: bank %0d has no word outside the run that differs from lag %0d", bank, lag));
+        expected = bank_image[bank][address];
+
+        reg_write_aligned(capture - 1, 0.35, REG_RB_ADDR, {16'h0, 4'(bank), 1'b0, 11'(address)});
+        reg_read(REG_RB_DATA, data);
+        if (data[15:0] !== expected)
+          fail($sformatf("bank %0d address %0d reads %0d with its request %0d cycles from the write of lag %0d, expected %0d",
+                         bank, address, data[15:0], offset, lag, expected));
+        step++;
+      end
+      finish_case_run(0, seen);
+    end
+    $display("%0d readbacks around the bank write cycles in %0d runs", step, runs);
+    if (step < 81)
+      fail("bench: the readbacks did not reach every bank at every offset from its write cycle");
+  endtask
+
   task automatic test_collide();
     longint      seen;
     longint      readback_delay;
@@ -1439,6 +1499,7 @@ module ssbs_tb;
     // Bank readback against the engine's accesses
     readback_phase_sweep(readback_delay);
     readback_update_sweep(readback_delay);
+    readback_write_sweep(readback_delay);
   endtask
 
   // rst_n alone, with samples and beats offered while it is asserted
