@@ -57,3 +57,11 @@ The RTL change for review item DR-14 changes the default draw. In the sign-off r
 * Control draw, ``ssbs_bank.sv:77``, the synchronous reset of a bank's ``read_valid`` lost. This is the class of lost valid-bit resets listed above.
 
 No bench run was added for them, and the reasoning was not checked by a formal proof.
+
+Release 1.3
+-----------
+
+The RTL of release 1.3 changes the draw again. In ``make signoff-function`` on its RTL the bench caught 27 of 30 mutants over all modules and 18 of 20 in control logic (two more proved equivalent), and the check passed. Four survivors are those argued above, at new line numbers (``ssbs_regs.sv:191`` and ``:238``, ``ssbs.sv:77``, ``ssbs_bank.sv:77``). The fifth was new:
+
+* Control draw, ``ssbs_bank.sv:92``, ``~write_valid`` stuck at 1 in bank 5's readback grant, so a readback can read the SRAM in the cycle in which the engine writes a merged metric. Interface, section Requests that meet, allows a readback during a run. The earlier sweeps read words that were still 0 or the lag being updated, where the old value is an accepted answer. ``collide`` now places 81 readbacks, each bank at nine offsets around its write cycle, on words that the run does not write and whose lanes differ from the word being written. With the mutant on bank 5 it fails (``bank 5 address 32 reads 11 with its request 1 cycles from the write of lag 24, expected 17``), and it passes on the RTL.
+
