@@ -960,7 +960,9 @@ The bit-exact Python model implements the rules above and writes the stimulus an
    * - ``workload``
      - samples every 72 cycles through several windows and sweeps, with ``FIGURE segments_per_sample N`` printed from ``SEG_COUNT`` (at least 72), single pass-through beats between idle cycles, and the activity for power
    * - ``dr1_quant``
-     - quantizer ties, the boundary sliver, the wrap tie, ``z = 0`` and each axis
+     - points one unit either side of each quantizer boundary, the sliver ``10000 + 6684j``, ``z = 0`` and each axis
+   * - ``quant_nearest``
+     - equal samples on every tap, so that ``z(2) = -433434617 + 86225634j`` takes step 7 (metric 593 at every lag, ``RESULT0`` 0x80000251)
    * - ``dr2_round``
      - rotation rounding ties
    * - ``dr4_peak``
@@ -976,7 +978,7 @@ The bit-exact Python model implements the rules above and writes the stimulus an
    * - ``rst_cfg``
      - configuration reset alone during an access, and an access in the first cycle after it
    * - ``collide``
-     - the cases of Interface, section Requests that meet
+     - the cases of Interface, section Requests that meet, with readbacks of each bank at nine offsets around its metric write cycle
    * - ``pss``
      - a PSS replica stored as ``conj(r[127 - i])`` gives its peak at the expected lag
    * - ``strobe_sample``
@@ -985,10 +987,12 @@ The bit-exact Python model implements the rules above and writes the stimulus an
      - nine equal metrics for eight places, a tie at 65535 between sums that saturate in different sweeps, and zero metrics entering an empty list
    * - ``rst_short``
      - ``rst_n`` low for less than a ``cfg_clk`` period at twelve phases of both clocks, with ``START`` held in flight, performed exactly once (no ``START_BUSY``)
+   * - ``rst_sweep``
+     - each reset alone at four offsets in every cycle of a ``START`` write, a coefficient write, a coefficient read and a register read, each performed and acknowledged exactly once, with ``cfg_ack`` and ``cfg_rdata`` at 0 in the reset
 
 A run of the testbench may name several tests, separated by commas (``+test=saturate,rank_ties``), because sign-off allows twelve runs.
 
-Unit testbenches check the quantizer and the rotator against model vectors. Project scripts run a scan shift through each chain, a four-state reset simulation in which no control output is unknown after reset, and the floorplan checks (outline, utilization, pin sides, macro orientation, routing layers, chain count, SLVT share). Results other than the measured figures above go to the run table.
+The bridge asserts in simulation that ``take`` and ``give_ack`` change only at a ``cfg_clk`` edge, in every run. Unit testbenches check the quantizer and the rotator against model vectors. Project scripts run a scan shift through each chain, a four-state reset simulation in which no control output is unknown after reset, and the floorplan checks (outline, utilization, pin sides, macro orientation, routing layers, chain count, SLVT share). Results other than the measured figures above go to the run table.
 
 Error interrupt
 ---------------
