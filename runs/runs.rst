@@ -396,3 +396,13 @@ One row per flow run that decided something. Slack is setup at SS (0.63 V, 100 C
      - 0 router markers; drc 0 on nine draws, 21 of 33 ECO windows
      - 11,391 (sign-off's cell area)
      - release_1_2.rst
+   * - release-1.3
+     - e378435 (stages from fa4e25b's inputs, synthesis byte-equal at 7e26efd)
+     - make gds from an empty build folder, with the port-buffer stage added after a first sign-off failed electrical (32 unbuffered cfg_rdata ports); views, project checks and signoff run --record: SIGNOFF PASS (29 passed; not applicable: frozen, antenna, levels, faults, record)
+     - -29.5 (tree), -19.6 (global route), +20.0 (detailed route), +18.0 (final), 18.0 (sign-off)
+     - 0
+     - +7.1 (final), 7.1 (sign-off); 4,549 hold buffers
+     - 0
+     - 0 router markers after the detailed route and three ECO routes; drc 0 on the default draw
+     - 11,983 (sign-off's cell area)
+     - release_1_3.rst
