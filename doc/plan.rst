@@ -203,7 +203,7 @@ Sixteen lanes
 * Slot ``t`` computes half ``t mod 2`` of segment ``(t/2) mod 4`` for hypothesis ``t/8``. The 72 slots of a lag hold 36 segments, four per hypothesis, all in one polarization.
 * Sweep ``w`` of a run, counted from 0, covers polarization ``w mod 2`` in every window, and the tag's polarization bit carries it. The other polarization stays in the delay lines but reaches no metric, so a run of one sweep never uses polarization 1.
 * The metric of one sweep is ``m = min(e(p) >> 8, 65535)`` for the covered polarization ``p`` alone, which is at most 16,380. Sweep accumulation is unchanged and is the only place where the polarizations meet. Two sweeps store ``min((e(0) >> 8) + (e(1) >> 8), 65535)`` of their own samples, which is not the 32-lane metric even for identical samples. A stored value can saturate only from the fifth sweep on.
-* ``SEG_COUNT`` counts completed segments, 36 per lag at 16 lanes, so ``FIGURE segments_per_sample`` reads 36 there and shows the halved coverage.
+* ``SEG_COUNT`` counts a segment when its second slot is issued, 36 per lag at 16 lanes, so ``FIGURE segments_per_sample`` reads 36 there and shows the halved coverage.
 * The last slot of a lag is still issued 72 cycles after its shift and the stages behind the correlator keep their depths, so ``DONE_LATENCY`` is unchanged.
 
 The model takes the lane count as an argument. The 16-lane cases keep the names and file formats of the 32-lane ones under ``tests/cases/l16/``.
