@@ -16,7 +16,7 @@ Each fault below was shown on Plan with a concrete failing case, and Plan was ch
    * - DR-1
      - With the rounded constants the quantizer's projection rule moves its boundaries up to 0.02 degrees from the exact ones. ``z = 16600 + 11100j`` (33.7696 degrees) ties steps 1 and 2. ``z = 10000 + 6684j`` (33.759 degrees) takes step 1 although 45 degrees is nearer, and ``z = -433434617 + 86225634j`` (168.749 degrees) takes step 8 instead of 7. The earlier tie rule, the smaller angle in (-180, 180], went the wrong way at the wrap (``z = -196 - 39j``).
      - high
-     - The step is the exact nearest multiple of 22.5 degrees, as the requirements state, and only ``z = 0`` can tie (step 0). Each boundary is decided as the sign of ``y b - x a`` on the folded ``z``, with ``a/b`` between the tangent's nearest fractions of denominator up to 2^33, which is exact over the whole 34-bit range of ``z``. The quantizer takes three stages, so ``D_align`` is 8 and ``DONE_LATENCY`` 98 (Plan, sections Phase quantizer and Latency).
+     - The step is the exact nearest multiple of 22.5 degrees, as the requirements state, and only ``z = 0`` can tie (step 0). The folded ``z``, or its reflection in the 22.5 degree line where only the 33.75 degree boundary can matter, is decided as the sign of ``Y b - X a``, with ``a/b`` between the nearest fractions of ``tan(11.25 deg)`` of denominator up to 2^34, which is exact over the whole 34-bit range of ``z``. The quantizer takes three stages, so ``D_align`` is 8 and ``DONE_LATENCY`` 98 (Plan, sections Phase quantizer and Latency).
      - ``dr1_quant`` (points one unit either side of each boundary, the sliver, ``z = 0``, each axis) and the quantizer unit testbench
      - passes (unit testbench, and ``dr1_quant`` and ``quant_nearest`` in the bench), while the previous quantizer fails the unit testbench on ``10000 + 6684j`` (step 1) and ``quant_nearest`` on ``RESULT0`` (0x80000257 against 0x80000251)
    * - DR-2

@@ -243,45 +243,30 @@ Phase quantizer
 
 ``step(s)`` is the ``k`` in 0 to 15 for which ``k`` times 22.5 degrees is nearest to the angle of ``z(s)``. A tie goes to the lower angle. Because the boundaries lie at odd multiples of 11.25 degrees and their tangents are irrational, only ``z = 0`` can tie, and it gives step 0. The decision is exact for every ``z`` with both components within 2^33 in magnitude, which covers the whole range of the differential product.
 
-The quantizer folds ``z`` into the first octant by reflections in the axes and in the 45 degree line, which leaves integers ``0 <= y <= x <= 2^33``. Within the octant, step 1 begins at ``t1 = tan(11.25 deg)`` and step 2 at ``t2 = tan(33.75 deg)``, and the folded step is then undone by the reflections. A point on an axis or on a 45 degree line lies inside a step, so the fold needs no tie rule.
+The quantizer folds ``z`` into the first octant by reflections in the axes and in the 45 degree line, which leaves integers ``0 <= y <= x <= 2^33``. Within the octant, step 1 begins at 11.25 degrees and step 2 at 33.75 degrees, and the folded step is then undone by the reflections. A point on an axis or on a 45 degree line lies inside a step, so the fold needs no tie rule.
+
+Only one boundary can matter for a folded ``z``. Below 26.57 degrees (``2y <= x``) the point lies under 33.75 degrees, and the 11.25 degree boundary alone separates steps 0 and 1. Above it the point lies over 11.25 degrees, and the 33.75 degree boundary alone separates steps 1 and 2. Reflecting in the 22.5 degree line maps the angle ``theta`` to ``45 - theta`` and ``(x, y)`` to a multiple of ``(x + y, x - y)``, so there the quantizer tests ``(X, Y) = (x + y, x - y)`` against the 11.25 degree boundary, and a point above it takes step 1. Below 26.57 degrees it tests ``(X, Y) = (x, y)``. The choice at 26.57 degrees needs no precision, since any point near it takes step 1 either way.
 
 Exactness
 ^^^^^^^^^
 
-For each boundary ``t`` let ``L = pL/qL`` and ``R = pR/qR`` be the nearest fractions below and above ``t`` with denominators up to 2^33. They satisfy ``pR qL - pL qR = 1``, so any fraction strictly between them has a denominator of at least ``qL + qR``, which exceeds 2^33. Also ``y/x`` cannot equal ``t``. Every folded ``z`` with ``x > 0`` therefore has ``y/x <= L`` or ``y/x >= R``. For any fraction ``a/b`` strictly between ``L`` and ``R`` it follows that ``y b > x a`` exactly when ``y > t x``, and ``y b = x a`` never holds. The test is then an integer comparison, and we take its sign from ``y b - x a - 1``, which is negative for ``z = 0`` as well.
+Let ``t = tan(11.25 deg)``, and let ``L = pL/qL`` and ``R = pR/qR`` be the nearest fractions below and above ``t`` with denominators up to 2^34, the largest ``X``. They satisfy ``pR qL - pL qR = 1``, so any fraction strictly between them has a denominator of at least ``qL + qR``, which exceeds 2^34. Also ``Y/X`` cannot equal ``t``. Every operand pair with ``X > 0`` therefore has ``Y/X <= L`` or ``Y/X >= R``. For any fraction ``a/b`` strictly between ``L`` and ``R`` it follows that ``Y b > X a`` exactly when ``Y > t X``, and ``Y b = X a`` never holds. The test is then an integer comparison, and we take its sign from ``Y b - X a - 1``, which is negative for ``z = 0`` as well.
 
 .. list-table::
    :header-rows: 1
 
-   * - boundary
-     - ``L``
-     - ``R``
-   * - 11.25 degrees
-     - 1453384460 / 7306657093
+   * - fraction
+     - value
+   * - ``L``
+     - 2480146657 / 12468539235
+   * - ``R``
      - 1026762197 / 5161882142
-   * - 33.75 degrees
-     - 4135119945 / 6188644339
-     - 4994196289 / 7474342946
-
-The first continued-fraction convergents of the tangents with a denominator above 2^33 lie between these neighbours and serve as a check of them. For ``t1`` (partial quotients 0; 5, 36, 1, 1, 2, 1, 2, 1, 6, 1, 1, 1, 1, 1, 7, 1, 1, 1, 4, 1, 1, 5, 2, 2, 2, 3) it is 3506908854 / 17630421377, and for ``t2`` (0; 1, 2, 73, 6, 2, 14, 4, 16, 3, 2, 3, 1, 2, 4, 1, 4, 1, 1) it is 9129316234 / 13662987285. The bit-exact model compares against these convergents.
-
-Every fraction between the neighbours has the form ``(m pL + n pR) / (m qL + n qR)`` with ``m``, ``n`` >= 1. The RTL takes from these the pair with the fewest canonical signed digits, because each digit adds a 34-bit row to the compression:
-
-.. list-table::
-   :header-rows: 1
-
-   * - boundary
-     - ``a / b`` in the RTL
-     - ``m``, ``n``
-     - signed digits of ``a`` and ``b``
-   * - 11.25 degrees
+   * - ``a / b`` in the RTL
      - 550288553999 / 2766487379584
-     - 190, 267
-     - 16 (23 for the convergent)
-   * - 33.75 degrees
-     - 1107968034752 / 1658191345659
-     - 59, 173
-     - 18 (23 for the convergent)
+
+The first continued-fraction convergent of ``t`` with a denominator above 2^34 lies between these neighbours and serves as a check of them. For ``t`` (partial quotients 0; 5, 36, 1, 1, 2, 1, 2, 1, 6, 1, 1, 1, 1, 1, 7, 1, 1, 1, 4, 1, 1, 5, 2, 2, 2, 3) it is 3506908854 / 17630421377. The bit-exact model does not reflect. It compares the folded ``z`` against this convergent and against 9129316234 / 13662987285 for ``tan(33.75 deg)``, which lies between that tangent's nearest fractions of denominator up to 2^33 (4135119945 / 6188644339 and 4994196289 / 7474342946) and is therefore exact for ``x <= 2^33``.
+
+Every fraction between the neighbours has the form ``(m pL + n pR) / (m qL + n qR)`` with ``m``, ``n`` >= 1. The RTL takes ``m = 190`` and ``n = 77``, whose ``a`` and ``b`` have 16 canonical signed digits together (23 for the convergent), because each digit adds a row to the compression.
 
 Pipeline
 ^^^^^^^^
@@ -289,8 +274,8 @@ Pipeline
 The quantizer takes one ``z`` per cycle in three stages:
 
 1. The fold registers ``x``, ``y`` and the three reflections.
-2. For each boundary the shifted rows of ``y b - x a - 1`` are compressed by 3:2 compressors into a sum and a carry word of 77 bits. A negative digit enters as the 34-bit complement of its operand, and one constant row makes up the difference. The low 34 columns are added in the same stage and only their carry is registered.
-3. The two signs give the octant step, which is unfolded and registered as ``step``.
+2. The 22.5 degree choice selects ``(X, Y)``, and the shifted rows of ``Y b - X a - 1`` are compressed by 3:2 compressors into a sum and a carry word of 77 bits. A negative digit enters as the complement of its operand, and one constant row makes up the difference. The low 34 columns are added in the same stage and only their carry is registered.
+3. The sign and the 22.5 degree choice give the octant step, which is unfolded and registered as ``step``.
 
 Examples
 ^^^^^^^^

@@ -15,17 +15,17 @@ module ssbs_phase_quant #(
   output logic [3:0]              out_step
 );
 
-  // Boundary fractions a/b for 11.25 and 33.75 degrees. Each lies strictly between the two neighbours of the
-  // tangent among fractions with denominator up to 2^33, so y b > x a decides the side of the boundary exactly
-  // for every folded z with x up to 2^33. They are picked for few signed digits, not as convergents.
+  // Boundary fraction a/b for 11.25 degrees. It lies strictly between the two neighbours of the tangent among
+  // fractions with denominator up to 2^34, so Y b > X a decides the side of the boundary exactly for every
+  // operand pair with X up to 2^34. It is picked for few signed digits, not as a convergent. The 33.75 degree
+  // boundary is the 11.25 degree one seen from the 22.5 degree line, so one fraction serves both.
   localparam int          DIGITS = 45;
-  localparam int          TEST = WIDTH + 43;
+  localparam int          WIDE = WIDTH + 1;  // X = x + y takes one more bit
+  localparam int          TEST = WIDE + 42;
   localparam int          LOW = 34;  // columns added before the carry-save register
   localparam int          HIGH = TEST - LOW;
-  localparam logic [43:0] NUMERATOR_FIRST = 44'd550288553999;
-  localparam logic [43:0] DENOMINATOR_FIRST = 44'd2766487379584;
-  localparam logic [43:0] NUMERATOR_SECOND = 44'd1107968034752;
-  localparam logic [43:0] DENOMINATOR_SECOND = 44'd1658191345659;
+  localparam logic [43:0] NUMERATOR = 44'd550288553999;
+  localparam logic [43:0] DENOMINATOR = 44'd2766487379584;
 
   // Canonical signed digits, minus digits in the upper half
   function automatic logic [2*DIGITS-1:0] recode(input logic [43:0] constant);
@@ -114,111 +114,124 @@ module ssbs_phase_quant #(
     fold_im_negative <= im_negative;
   end
 
-  // BOUNDARY PRODUCTS
-  // Each boundary sums the shifted terms of y b - x a - 1 in a tree of 3:2 compressors. A negative term enters
-  // as its WIDTH-bit complement and the constant row makes up the difference, so no row carries sign bits.
-  // Sums wrap at TEST bits, which hold the result.
-  logic [1:0][TEST-1:0] tree_sum;
-  logic [1:0][TEST-1:0] tree_carry;
+  // BOUNDARY OPERANDS
+  // Within the octant step 1 lies between 11.25 and 33.75 degrees. Below 26.57 degrees (2y <= x) only the
+  // 11.25 degree boundary can separate steps 0 and 1, and the test takes (X, Y) = (x, y). Above it only the
+  // 33.75 degree boundary can separate steps 1 and 2. Reflecting in the 22.5 degree line maps the angle
+  // theta to 45 - theta and (x, y) to a multiple of (x + y, x - y), so there the test takes (X, Y) =
+  // (x + y, x - y) against the same 11.25 degree boundary, and above it means step 1.
+  logic            reflect;
+  logic [WIDE-1:0] sum_xy;
+  logic [WIDE-1:0] operand_x;
+  logic [WIDTH-1:0] operand_y;
 
-  for (genvar boundary = 0; boundary < 2; boundary++) begin : g_boundary
-    localparam logic [2*DIGITS-1:0] Y_DIGITS = recode(boundary == 0 ? DENOMINATOR_FIRST : DENOMINATOR_SECOND);
-    localparam logic [2*DIGITS-1:0] X_DIGITS = recode(boundary == 0 ? NUMERATOR_FIRST : NUMERATOR_SECOND);
-    localparam logic [DIGITS-1:0]   Y_PLUS = Y_DIGITS[DIGITS-1:0];
-    localparam logic [DIGITS-1:0]   Y_MINUS = Y_DIGITS[2*DIGITS-1:DIGITS];
-    localparam logic [DIGITS-1:0]   X_PLUS = X_DIGITS[2*DIGITS-1:DIGITS];  // x is subtracted
-    localparam logic [DIGITS-1:0]   X_MINUS = X_DIGITS[DIGITS-1:0];
-    localparam int                  ROWS = $countones({Y_PLUS, Y_MINUS, X_PLUS, X_MINUS}) + 1;
+  assign reflect = {fold_y, 1'b0} > WIDE'(fold_x);
+  assign sum_xy = WIDE'(fold_x) + WIDE'(fold_y);
+  assign operand_x = reflect ? sum_xy : WIDE'(fold_x);
+  assign operand_y = reflect ? fold_x - fold_y : fold_y;
 
-    // -(v << k) = (~v << k) - ((2^WIDTH - 1) << k)
-    localparam logic [TEST-1:0]     ONES = TEST'({WIDTH{1'b1}});
-    localparam logic [TEST-1:0]     CORRECTION = TEST'((ONES * TEST'(Y_MINUS)) + (ONES * TEST'(X_MINUS)) + 1);
+  // BOUNDARY PRODUCT
+  // The shifted terms of Y b - X a - 1 are summed in a tree of 3:2 compressors. A negative term enters as the
+  // complement of its operand and the constant row makes up the difference, so no row carries sign bits. Sums
+  // wrap at TEST bits, which hold the result.
+  localparam logic [2*DIGITS-1:0] Y_DIGITS = recode(DENOMINATOR);
+  localparam logic [2*DIGITS-1:0] X_DIGITS = recode(NUMERATOR);
+  localparam logic [DIGITS-1:0]   Y_PLUS = Y_DIGITS[DIGITS-1:0];
+  localparam logic [DIGITS-1:0]   Y_MINUS = Y_DIGITS[2*DIGITS-1:DIGITS];
+  localparam logic [DIGITS-1:0]   X_PLUS = X_DIGITS[2*DIGITS-1:DIGITS];  // X is subtracted
+  localparam logic [DIGITS-1:0]   X_MINUS = X_DIGITS[DIGITS-1:0];
+  localparam int                  ROWS = $countones({Y_PLUS, Y_MINUS, X_PLUS, X_MINUS}) + 1;
 
-    logic [TEST-1:0]  rows [ROWS];
-    logic [WIDTH-1:0] inverse_x;
-    logic [WIDTH-1:0] inverse_y;
+  // -(v << k) = (~v << k) - ((2^n - 1) << k) for an n-bit v
+  localparam logic [TEST-1:0]     ONES_Y = TEST'({WIDTH{1'b1}});
+  localparam logic [TEST-1:0]     ONES_X = TEST'({WIDE{1'b1}});
+  localparam logic [TEST-1:0]     CORRECTION = TEST'((ONES_Y * TEST'(Y_MINUS)) + (ONES_X * TEST'(X_MINUS)) + 1);
 
-    assign inverse_x = ~fold_x;
-    assign inverse_y = ~fold_y;
+  logic [TEST-1:0]  rows [ROWS];
+  logic [TEST-1:0]  tree_sum;
+  logic [TEST-1:0]  tree_carry;
+  logic [WIDE-1:0]  inverse_x;
+  logic [WIDTH-1:0] inverse_y;
 
-    // rows
-    always_comb begin
-      int row;
+  assign inverse_x = ~operand_x;
+  assign inverse_y = ~operand_y;
 
-      row = 0;
-      for (int position = 0; position < DIGITS; position++) begin
-        if (Y_PLUS[position]) begin
-          rows[row] = TEST'(fold_y) << position;
-          row++;
-        end
-        if (Y_MINUS[position]) begin
-          rows[row] = TEST'(inverse_y) << position;
-          row++;
-        end
-        if (X_PLUS[position]) begin
-          rows[row] = TEST'(fold_x) << position;
-          row++;
-        end
-        if (X_MINUS[position]) begin
-          rows[row] = TEST'(inverse_x) << position;
-          row++;
-        end
+  // rows
+  always_comb begin
+    int row;
+
+    row = 0;
+    for (int position = 0; position < DIGITS; position++) begin
+      if (Y_PLUS[position]) begin
+        rows[row] = TEST'(operand_y) << position;
+        row++;
       end
-      rows[ROWS-1] = -CORRECTION;
+      if (Y_MINUS[position]) begin
+        rows[row] = TEST'(inverse_y) << position;
+        row++;
+      end
+      if (X_PLUS[position]) begin
+        rows[row] = TEST'(operand_x) << position;
+        row++;
+      end
+      if (X_MINUS[position]) begin
+        rows[row] = TEST'(inverse_x) << position;
+        row++;
+      end
     end
+    rows[ROWS-1] = -CORRECTION;
+  end
 
-    // Wallace reduction in place
-    always_comb begin
-      logic [TEST-1:0] work [ROWS];
-      logic [TEST-1:0] first;
-      logic [TEST-1:0] second;
-      logic [TEST-1:0] third;
-      int              count;
-      int              next;
-      int              index;
+  // Wallace reduction in place
+  always_comb begin
+    logic [TEST-1:0] work [ROWS];
+    logic [TEST-1:0] first;
+    logic [TEST-1:0] second;
+    logic [TEST-1:0] third;
+    int              count;
+    int              next;
+    int              index;
 
-      for (int row = 0; row < ROWS; row++) begin
-        work[row] = rows[row];
-      end
-      count = ROWS;
-      while (count > 2) begin
-        next = 0;
-        index = 0;
-        while (index + 2 < count) begin
-          first = work[index];
-          second = work[index+1];
-          third = work[index+2];
-          work[next] = first ^ second ^ third;
-          work[next+1] = ((first & second) | (first & third) | (second & third)) << 1;
-          next += 2;
-          index += 3;
-        end
-        while (index < count) begin
-          work[next] = work[index];
-          next++;
-          index++;
-        end
-        count = next;
-      end
-      tree_sum[boundary] = work[0];
-      tree_carry[boundary] = work[1];
+    for (int row = 0; row < ROWS; row++) begin
+      work[row] = rows[row];
     end
+    count = ROWS;
+    while (count > 2) begin
+      next = 0;
+      index = 0;
+      while (index + 2 < count) begin
+        first = work[index];
+        second = work[index+1];
+        third = work[index+2];
+        work[next] = first ^ second ^ third;
+        work[next+1] = ((first & second) | (first & third) | (second & third)) << 1;
+        next += 2;
+        index += 3;
+      end
+      while (index < count) begin
+        work[next] = work[index];
+        next++;
+        index++;
+      end
+      count = next;
+    end
+    tree_sum = work[0];
+    tree_carry = work[1];
   end
 
   // CARRY-SAVE REGISTER
   // The low LOW columns are added before the register and only their carry is kept, which halves the flops.
-  logic [1:0][LOW:0]    low_total;
-  logic                 partial_clk;
-  logic [1:0][HIGH-1:0] partial_sum;
-  logic [1:0][HIGH-1:0] partial_carry;
-  logic [1:0]           partial_low_carry;
-  logic                 partial_swap;
-  logic                 partial_re_negative;
-  logic                 partial_im_negative;
+  logic [LOW:0]      low_total;
+  logic              partial_clk;
+  logic [HIGH-1:0]   partial_sum;
+  logic [HIGH-1:0]   partial_carry;
+  logic              partial_low_carry;
+  logic              partial_reflect;
+  logic              partial_swap;
+  logic              partial_re_negative;
+  logic              partial_im_negative;
 
-  for (genvar boundary = 0; boundary < 2; boundary++) begin : g_low
-    assign low_total[boundary] = (LOW+1)'(tree_sum[boundary][LOW-1:0]) + (LOW+1)'(tree_carry[boundary][LOW-1:0]);
-  end
+  assign low_total = (LOW+1)'(tree_sum[LOW-1:0]) + (LOW+1)'(tree_carry[LOW-1:0]);
 
   ssbs_clock_gate u_partial_gate (
     .clk        (clk),
@@ -228,36 +241,33 @@ module ssbs_phase_quant #(
   );
 
   always_ff @(posedge partial_clk) begin
-    partial_sum[0] <= tree_sum[0][TEST-1:LOW];
-    partial_sum[1] <= tree_sum[1][TEST-1:LOW];
-    partial_carry[0] <= tree_carry[0][TEST-1:LOW];
-    partial_carry[1] <= tree_carry[1][TEST-1:LOW];
-    partial_low_carry <= {low_total[1][LOW], low_total[0][LOW]};
+    partial_sum <= tree_sum[TEST-1:LOW];
+    partial_carry <= tree_carry[TEST-1:LOW];
+    partial_low_carry <= low_total[LOW];
+    partial_reflect <= reflect;
     partial_swap <= fold_swap;
     partial_re_negative <= fold_re_negative;
     partial_im_negative <= fold_im_negative;
   end
 
-  // BOUNDARY SIGNS
-  // y b - x a is never 0 for x > 0, so its sign after subtracting 1 tells above from below. z = 0 reads as
-  // below both boundaries.
-  logic [1:0][HIGH-1:0] margin;
-  logic [1:0]           above;
-  logic [1:0]           octant_step;
-  logic [3:0]           quadrant_step;
-  logic [3:0]           half_step;
-  logic [3:0]           full_step;
+  // BOUNDARY SIGN
+  // Y b - X a is never 0 for X > 0, so its sign after subtracting 1 tells above from below. z = 0 reads as
+  // below the boundary without reflection, so it takes step 0.
+  logic [HIGH-1:0] margin;
+  logic            above;
+  logic [1:0]      octant_step;
+  logic [3:0]      quadrant_step;
+  logic [3:0]      half_step;
+  logic [3:0]      full_step;
 
-  for (genvar boundary = 0; boundary < 2; boundary++) begin : g_sign
-    assign margin[boundary] = partial_sum[boundary] + partial_carry[boundary] + HIGH'(partial_low_carry[boundary]);
-    assign above[boundary] = !margin[boundary][HIGH-1];
-  end
+  assign margin = partial_sum + partial_carry + HIGH'(partial_low_carry);
+  assign above = !margin[HIGH-1];
 
   always_comb begin
-    if (above[1]) begin
-      octant_step = 2'd2;
-    end else if (above[0]) begin
+    if (above) begin
       octant_step = 2'd1;
+    end else if (partial_reflect) begin
+      octant_step = 2'd2;
     end else begin
       octant_step = 2'd0;
     end
