@@ -669,7 +669,9 @@ utl::redirectFileEnd
 # REPAIR
 # Setup is repaired at SS, then hold at FF with 5 ps of margin for routing. The tree is held in place
 # while the repair cells are legalized around it. Hold repair may use the HB delay cells, which the
-# block's list of cells to avoid bars everywhere else, since one of them replaces several BUFx2.
+# block's list of cells to avoid bars everywhere else, since one of them replaces several BUFx2. The
+# repair takes the one with the most delay per area, HB4xp67 (about 31 ps at FF), which shortens the
+# chains of the cfg_clk paths, whose hold uncertainty of 120 ps each needs several cells.
 set tree {}
 foreach inst [$block getInsts] {
   if {[is_gate $inst] || [regexp {^clk(buf)?_} [$inst getName]]} {
@@ -680,7 +682,7 @@ foreach inst [$block getInsts] {
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 set cells_setup [llength [$block getInsts]]
-set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L}]
+set hold_cells [get_lib_cells */HB?xp67_ASAP7_75t_L]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5 -repair_tns 100
 set_dont_use $hold_cells

@@ -91,7 +91,7 @@ proc electrical_violations {} {
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 set electrical_before [electrical_violations]
-set hold_margin 8e-12
+set hold_margin 6e-12
 set work [expr {$setup_before < 0 || $hold_before < $hold_margin || $electrical_before > 0}]
 
 
@@ -106,10 +106,11 @@ if {$work} {
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 5 -repair_tns 100
-  set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L}]
+  set hold_cells [get_lib_cells */HB?xp67_ASAP7_75t_L]
   unset_dont_use $hold_cells
-  # The fourth pass ended 3.6 ps below this round's hold margin once the new wires were extracted, and a
-  # block needs 4 to 6 ps of hold in hand for flat timing at the top, so the margin is 8 ps.
+  # A block needs 4 to 6 ps of hold in hand for flat timing at the top, and the second round repairs what
+  # the first round's route takes, so the margin is 6 ps. Thousands of lane shifts and scan links come out
+  # of routing just above the earlier rounds' 5 ps, and each that falls below this margin takes a buffer.
   repair_timing -hold -hold_margin [expr {1e12 * $hold_margin}] -repair_tns 100
   set_dont_use $hold_cells
   # Only the new and resized cells that overlap or sit off their sites are legalized. Every other cell

@@ -11,7 +11,7 @@ source flow/common.tcl
 set_thread_count 4
 
 set ::clock_tree_built 1
-read_db $build_dir/port_eco_route/$design_top.odb
+read_db $build_dir/eco2_route/$design_top.odb
 set_layer_parasitics
 
 # FINAL VIEWS

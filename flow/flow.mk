@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/ssbs
 FLOW_STAGES := synth floorplan pins tapcell pdn scan_swap place repair detail_place scan_stitch cts route_global \
-  route_detail eco eco_route eco2 eco2_route port_eco port_eco_route final
+  route_detail eco eco_route eco2 eco2_route final
 
 design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
 DESIGN_TOP := $(call design_field,d["top"])
@@ -123,25 +123,7 @@ $(FLOW_BUILD)/eco2_route/$(DESIGN_TOP).odb: $(FLOW_BUILD)/eco2_route/inputs.sha2
 	  -no_splash -threads 12 -log $(@D)/full.log $(@D)/eco_route.tcl > /dev/null; }
 
 eco2_route: $(FLOW_BUILD)/eco2_route/$(DESIGN_TOP).odb
-# PORT BUFFERS
-# A buffer at each cfg_rdata port of the routed block (flow/port_eco.tcl), and a route of the nets that
-# they touch with the ECO route's script.
-$(eval $(call physical_stage,port_eco,$(FLOW_BUILD)/eco2_route/$(DESIGN_TOP).odb))
-
-$(FLOW_BUILD)/port_eco_route/inputs.sha256: $(FLOW_BUILD)/port_eco/$(DESIGN_TOP).odb flow/common.tcl flow/eco_route.tcl \
-  $(SDC_FILES) FORCE
-	$(stamp)
-
-$(FLOW_BUILD)/port_eco_route/$(DESIGN_TOP).odb: $(FLOW_BUILD)/port_eco_route/inputs.sha256
-	rm -f $(@D)/access_error.txt $(@D)/full.log
-	sed 's/^load_stage eco$$/load_stage port_eco/' flow/eco_route.tcl > $(@D)/eco_route.tcl
-	grep -q '^load_stage port_eco$$' $(@D)/eco_route.tcl
-	STAGE_DIR=$(@D) $(route_turn) openroad -exit -no_splash -threads 12 -log $(@D)/log.txt $(@D)/eco_route.tcl \
-	  > /dev/null || { test -s $(@D)/access_error.txt && ECO_ROUTE=full STAGE_DIR=$(@D) $(route_turn) openroad -exit \
-	  -no_splash -threads 12 -log $(@D)/full.log $(@D)/eco_route.tcl > /dev/null; }
-
-port_eco_route: $(FLOW_BUILD)/port_eco_route/$(DESIGN_TOP).odb
-$(eval $(call physical_stage,final,$(FLOW_BUILD)/port_eco_route/$(DESIGN_TOP).odb))
+$(eval $(call physical_stage,final,$(FLOW_BUILD)/eco2_route/$(DESIGN_TOP).odb))
 
 # GDS
 # Streamed by KLayout from the final DEF, with the kit's cell layouts merged in.

@@ -41,7 +41,7 @@ estimate_parasitics -global_routing
 # As after the tree, hold repair may use the HB delay cells.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
-set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L}]
+set hold_cells [get_lib_cells */HB?xp67_ASAP7_75t_L]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5 -repair_tns 100
 set_dont_use $hold_cells

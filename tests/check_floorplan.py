@@ -17,6 +17,8 @@ ASPECT_TOLERANCE = 0.02
 UTILIZATION_MAX = 0.53
 UTILIZATION_MIN = 0.45
 SLVT_SHARE_MAX = 0.35
+HOLD_BUFFERS_MAX = 3500
+PLACED_CELLS_MAX = 82000
 CHAINS = 16
 ORIENTATIONS = {"R0", "MY", "MX", "R180"}  # N, FN, FS, S
 TOP_SIGNAL_LAYER = "M7"
@@ -197,6 +199,17 @@ def check_vt(cells):
     report("SLVT share", logic and share <= SLVT_SHARE_MAX, f"{slvt} of {len(logic)} cells ({100 * share:.1f}%, at most {100 * SLVT_SHARE_MAX:.0f}%)")
 
 
+# Hold buffers and the cell count are held to their caps once the block is routed, after the last hold round.
+def check_counts(block, cells):
+    if not any(net.getWire() for net in block.getNets()):
+        print("NOTE hold buffers and placed cells: not judged, since the block is not routed yet")
+        return
+    hold = sum(inst.getMaster().getName().startswith("HB") for inst in cells)
+    report("hold buffers", hold <= HOLD_BUFFERS_MAX, f"{hold} HB delay cells, at most {HOLD_BUFFERS_MAX}")
+    logic = [inst for inst in cells if not inst.getMaster().getName().startswith("TAPCELL")]
+    report("placed cells", len(logic) <= PLACED_CELLS_MAX, f"{len(logic)} cells without taps and fillers, at most {PLACED_CELLS_MAX}")
+
+
 def is_flop(master):
     return re.match(r"(DFF|SDF|ASYNC_DFF)", master.getName()) is not None
 
@@ -275,6 +288,7 @@ def main():
     check_pins(block, tech)
     check_layers(block, tech)
     check_vt(cells)
+    check_counts(block, cells)
     check_scan(block, cells)
     failed = results.count(False)
     print(f"{'FLOORPLAN CHECK FAILED' if failed else 'FLOORPLAN CHECK PASSED'}: {len(results) - failed} of {len(results)} items hold")
