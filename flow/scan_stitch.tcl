@@ -597,6 +597,10 @@ foreach flop $flops {
     lappend first_stages $flop
   }
 }
+set sync_stages $first_stages
+foreach meta $first_stages {
+  lappend sync_stages [second_stage $meta]
+}
 set sync_pairs {}
 foreach meta $first_stages {
   set follower [second_stage $meta]
@@ -618,7 +622,31 @@ foreach meta $first_stages {
   } elseif {$behind ne "" && $domain([$behind getName]) eq $domain([$meta getName])} {
     swap_places [list $meta_chain [expr {$meta_index + 1}]] [list $follower_chain $follower_index]
   } else {
-    utl::error FLW 56 "cannot put [$follower getName] behind [$meta getName] on a chain"
+    # Where neither neighbour is of the synchronizer's domain, both stages take the places of the nearest
+    # two neighbouring flops of that domain, which keeps every domain's run on its chain unbroken.
+    set nearest {}
+    for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+      set order [lindex $chains $chain]
+      for {set index 0} {$index + 1 < [llength $order]} {incr index} {
+        set first [lindex $order $index]
+        set second [lindex $order [expr {$index + 1}]]
+        if {$domain([$first getName]) ne $domain([$meta getName]) || $domain([$second getName]) ne $domain([$meta getName])
+            || [lsearch -exact $sync_stages $first] >= 0 || [lsearch -exact $sync_stages $second] >= 0} {
+          continue
+        }
+        set cost [expr {[distance $meta $first] + [distance $follower $second]}]
+        if {$nearest eq "" || $cost < [lindex $nearest 0]} {
+          set nearest [list $cost $chain $index]
+        }
+      }
+    }
+    if {$nearest eq ""} {
+      utl::error FLW 56 "cannot put [$follower getName] behind [$meta getName] on a chain"
+    }
+    lassign $nearest cost chain index
+    swap_places [list $meta_chain $meta_index] [list $chain $index]
+    lassign [place_of $follower] follower_chain follower_index
+    swap_places [list $follower_chain $follower_index] [list $chain [expr {$index + 1}]]
   }
 }
 for {set chain 0} {$chain < $chain_count} {incr chain} {
