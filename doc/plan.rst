@@ -576,7 +576,7 @@ A stage holds no more than one of these:
 * a 16-bit saturating add with its lane merge
 * an SRAM read with the wire to its registers
 
-The SRAM read is 218 ps in Liberty, or 240 ps with the 10% derate, which leaves about 460 ps of wire and buffering to the capturing registers (estimate, typical-only view). The two loops of the phase aligner are each one of these items. SLVT cells may make up at most 35% of cells and go first on those loops. No multicycle path is used.
+The SRAM read is 218 ps in Liberty, or 240 ps with the 10% derate, which leaves about 460 ps of wire and buffering to the capturing registers (estimate, typical-only view). The saturating add ends at an SRAM's write data, whose setup time (55 ps) and early clock take about 150 ps of its stage at SS, so its upper byte is added and saturated for both carries of the lower byte, which selects one at the end. The two loops of the phase aligner are each one of these items. SLVT cells may make up at most 35% of cells and go first on those loops. No multicycle path is used.
 
 Port budgets count from the mean clock arrival at the registers. Each input is driven by ``BUFx4_ASAP7_75t_R`` and each output loads 10 fF, so the flow loads the RVT buffer library even though it places no RVT cell.
 

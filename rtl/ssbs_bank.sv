@@ -152,13 +152,21 @@ module ssbs_bank #(
   end
 
   // LANE MERGE
-  logic [16:0] sum;
+  // The upper byte is added and saturated for both carries of the lower byte, which selects one of them
+  // last. The merged word must reach the SRAM, whose clock leads the registers, within the cycle.
+  logic [8:0]  low_sum;
+  logic [8:0]  high_sum;
+  logic [8:0]  high_sum_carry;
   logic [15:0] saturated;
+  logic [15:0] saturated_carry;
   logic [15:0] new_metric;
 
-  assign sum = {1'b0, old_metric} + {1'b0, access_metric};
-  assign saturated = sum[16] ? 16'hffff : sum[15:0];
-  assign new_metric = access_first ? access_metric : saturated;
+  assign low_sum = {1'b0, old_metric[7:0]} + {1'b0, access_metric[7:0]};
+  assign high_sum = {1'b0, old_metric[15:8]} + {1'b0, access_metric[15:8]};
+  assign high_sum_carry = {1'b0, old_metric[15:8]} + {1'b0, access_metric[15:8]} + 9'd1;
+  assign saturated = high_sum[8] ? 16'hffff : {high_sum[7:0], low_sum[7:0]};
+  assign saturated_carry = high_sum_carry[8] ? 16'hffff : {high_sum_carry[7:0], low_sum[7:0]};
+  assign new_metric = access_first ? access_metric : (low_sum[8] ? saturated_carry : saturated);
 
   for (genvar part = 0; part < 8; part++) begin : g_merge
     assign merged_word[16*part +: 16] = (access_addr[2:0] == part) ? new_metric : word[16*part +: 16];
