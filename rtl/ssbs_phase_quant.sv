@@ -92,9 +92,30 @@ module ssbs_phase_quant #(
     endcase
   end
 
+  logic [WIDTH-1:0] folded_x;
+  logic [WIDTH-1:0] folded_y;
+
+  assign folded_x = swap ? magnitude_im : magnitude_re;
+  assign folded_y = swap ? magnitude_re : magnitude_im;
+
+  // BOUNDARY OPERANDS
+  // Within the octant step 1 lies between 11.25 and 33.75 degrees. Below 26.57 degrees (2y <= x) only the
+  // 11.25 degree boundary can separate steps 0 and 1, and the test takes (X, Y) = (x, y). Above it only the
+  // 33.75 degree boundary can separate steps 1 and 2. Reflecting in the 22.5 degree line maps the angle
+  // theta to 45 - theta and (x, y) to a multiple of (x + y, x - y), so there the test takes (X, Y) =
+  // (x + y, x - y) against the same 11.25 degree boundary, and above it means step 1.
+  logic             reflect;
+  logic [WIDE-1:0]  sum_xy;
+  logic [WIDTH-1:0] difference_xy;
+
+  assign reflect = {folded_y, 1'b0} > WIDE'(folded_x);
+  assign sum_xy = WIDE'(folded_x) + WIDE'(folded_y);
+  assign difference_xy = folded_x - folded_y;
+
   logic             fold_clk;
-  logic [WIDTH-1:0] fold_x;
-  logic [WIDTH-1:0] fold_y;
+  logic [WIDE-1:0]  operand_x;
+  logic [WIDTH-1:0] operand_y;
+  logic             fold_reflect;
   logic             fold_swap;
   logic             fold_re_negative;
   logic             fold_im_negative;
@@ -107,28 +128,13 @@ module ssbs_phase_quant #(
   );
 
   always_ff @(posedge fold_clk) begin
-    fold_x <= swap ? magnitude_im : magnitude_re;
-    fold_y <= swap ? magnitude_re : magnitude_im;
+    operand_x <= reflect ? sum_xy : WIDE'(folded_x);
+    operand_y <= reflect ? difference_xy : folded_y;
+    fold_reflect <= reflect;
     fold_swap <= swap;
     fold_re_negative <= re_negative;
     fold_im_negative <= im_negative;
   end
-
-  // BOUNDARY OPERANDS
-  // Within the octant step 1 lies between 11.25 and 33.75 degrees. Below 26.57 degrees (2y <= x) only the
-  // 11.25 degree boundary can separate steps 0 and 1, and the test takes (X, Y) = (x, y). Above it only the
-  // 33.75 degree boundary can separate steps 1 and 2. Reflecting in the 22.5 degree line maps the angle
-  // theta to 45 - theta and (x, y) to a multiple of (x + y, x - y), so there the test takes (X, Y) =
-  // (x + y, x - y) against the same 11.25 degree boundary, and above it means step 1.
-  logic            reflect;
-  logic [WIDE-1:0] sum_xy;
-  logic [WIDE-1:0] operand_x;
-  logic [WIDTH-1:0] operand_y;
-
-  assign reflect = {fold_y, 1'b0} > WIDE'(fold_x);
-  assign sum_xy = WIDE'(fold_x) + WIDE'(fold_y);
-  assign operand_x = reflect ? sum_xy : WIDE'(fold_x);
-  assign operand_y = reflect ? fold_x - fold_y : fold_y;
 
   // BOUNDARY PRODUCT
   // The shifted terms of Y b - X a - 1 are summed in a tree of 3:2 compressors. A negative term enters as the
@@ -244,7 +250,7 @@ module ssbs_phase_quant #(
     partial_sum <= tree_sum[TEST-1:LOW];
     partial_carry <= tree_carry[TEST-1:LOW];
     partial_low_carry <= low_total[LOW];
-    partial_reflect <= reflect;
+    partial_reflect <= fold_reflect;
     partial_swap <= fold_swap;
     partial_re_negative <= fold_re_negative;
     partial_im_negative <= fold_im_negative;
