@@ -273,8 +273,8 @@ Pipeline
 
 The quantizer takes one ``z`` per cycle in three stages:
 
-1. The fold forms ``x`` and ``y``, makes the 22.5 degree choice, and registers ``(X, Y)``, that choice and the three reflections.
-2. The shifted rows of ``Y b - X a - 1`` are compressed by 3:2 compressors into a sum and a carry word of 77 bits. A negative digit enters as the complement of its operand, and one constant row makes up the difference. The low 34 columns are added in the same stage and only their carry is registered.
+1. The fold registers ``x``, ``y``, the 22.5 degree choice and the three reflections.
+2. The choice selects ``(X, Y)``, and the shifted rows of ``Y b - X a - 1`` are compressed by 3:2 compressors into a sum and a carry word of 77 bits. A negative digit enters as the complement of its operand, and one constant row makes up the difference. The low 34 columns are added in the same stage and only their carry is registered.
 3. The sign and the 22.5 degree choice give the octant step, which is unfolded and registered as ``step``.
 
 Examples

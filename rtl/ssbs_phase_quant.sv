@@ -105,16 +105,12 @@ module ssbs_phase_quant #(
   // theta to 45 - theta and (x, y) to a multiple of (x + y, x - y), so there the test takes (X, Y) =
   // (x + y, x - y) against the same 11.25 degree boundary, and above it means step 1.
   logic             reflect;
-  logic [WIDE-1:0]  sum_xy;
-  logic [WIDTH-1:0] difference_xy;
 
   assign reflect = {folded_y, 1'b0} > WIDE'(folded_x);
-  assign sum_xy = WIDE'(folded_x) + WIDE'(folded_y);
-  assign difference_xy = folded_x - folded_y;
 
   logic             fold_clk;
-  logic [WIDE-1:0]  operand_x;
-  logic [WIDTH-1:0] operand_y;
+  logic [WIDTH-1:0] fold_x;
+  logic [WIDTH-1:0] fold_y;
   logic             fold_reflect;
   logic             fold_swap;
   logic             fold_re_negative;
@@ -128,13 +124,19 @@ module ssbs_phase_quant #(
   );
 
   always_ff @(posedge fold_clk) begin
-    operand_x <= reflect ? sum_xy : WIDE'(folded_x);
-    operand_y <= reflect ? difference_xy : folded_y;
+    fold_x <= folded_x;
+    fold_y <= folded_y;
     fold_reflect <= reflect;
     fold_swap <= swap;
     fold_re_negative <= re_negative;
     fold_im_negative <= im_negative;
   end
+
+  logic [WIDE-1:0]  operand_x;
+  logic [WIDTH-1:0] operand_y;
+
+  assign operand_x = fold_reflect ? WIDE'(fold_x) + WIDE'(fold_y) : WIDE'(fold_x);
+  assign operand_y = fold_reflect ? fold_x - fold_y : fold_y;
 
   // BOUNDARY PRODUCT
   // The shifted terms of Y b - X a - 1 are summed in a tree of 3:2 compressors. A negative term enters as the
