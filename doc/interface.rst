@@ -279,7 +279,7 @@ Pass-through bus
 Integration notes
 -----------------
 
-The block is a flat hard macro of 318.60 x 161.46 um with signal pins on M4, M5 and M6 and supply pins on M9 only. Every figure below names the run that made it. Clock and port figures of release 1.1.1 come from ``flow/boundary_report.tcl``, the script of ``make boundary-report``, on the final database and SPEF of its candidate build (build C of runs/release_1_1_1.rst, whose stages equal the release run's by digest), the pin tables from the abstract of its ``make views``, and power and IR drop from the sign-off run on the same database. Release 1.0's figures (sixth pass, commit fc69498) are listed beside release 1.1's in runs/release_1_1.rst where they moved. Full-5 is the sign-off run of the fourth pass (commit 3089142), on the RTL before the bridge reset change.
+The block is a flat hard macro of 318.60 x 161.46 um with signal pins on M4, M5 and M6 and supply pins on M9 only. The figures below are those of release 1.4 (run release-1.4, runs/release_1_4.rst). Clock and port figures come from ``flow/boundary_report.tcl``, the script of ``make boundary-report``, on the final database and SPEF of that build, the pin tables from the abstract of its ``make views``, and power and IR drop from the sign-off run on the same database.
 
 Pins
 ~~~~
@@ -301,26 +301,26 @@ Supplies and routing over the block
      - straps
      - landing rows, y (um)
      - feed points
-     - static drop at the typical corner (release 1.1.1 candidate's sign-off run; release 1.1 in brackets)
+     - static drop at the typical corner (release 1.4 sign-off run)
    * - ``VDD``
      - 29
      - 15.0, 47.4, 79.8, 112.2, 144.6
      - 145
-     - 0.90% (6.26 mV) (0.87%)
+     - 0.95% (6.63 mV)
    * - ``VSS``
      - 28
      - 15.0, 47.4, 79.8, 112.2, 144.6
      - 140
-     - 1.87% (13.1 mV) (1.95%)
+     - 1.80% (12.6 mV)
 
-Both worst points lie at the west edge, 50.5 and 52.4 um above the south edge (``hold10125`` on VDD, ``_102997_`` on VSS), among the pass-through inputs' cells. The parent's own drop up to the landings adds to these figures, and the two levels share the 3% of the specification. The abstract obstructs M1 to M9 and the via layers V1 to V8 over the whole die and leaves V9 and Pad open, so the parent routes over the block on Pad only and lands its grid on the supply pins through V9.
+The worst VDD point lies at a clock buffer near the middle of the die (``clkbuf_1_0__f_clk_free_5_2_0``, 203.3 um east and 89.9 um north of the south-west corner), and the worst VSS point at the west edge, 51.8 um above the south edge (``hold9966``), among the pass-through inputs' cells. The parent's own drop up to the landings adds to these figures, and the two levels share the 3% of the specification. The abstract obstructs M1 to M9 and the via layers V1 to V8 over the whole die and leaves V9 and Pad open, so the parent routes over the block on Pad only and lands its grid on the supply pins through V9.
 
 Clocks
 ~~~~~~
 
 Both clocks enter at the north edge, ``clk`` above the correlator and ``cfg_clk`` at the west end of the register port's pins. The parent balances its own tree against the insertion delays below. Delays are the rising edge at each sink, midway between the early and late arrival of the 5% derates, counted from the clock pin. Port registers are the registers behind every data input and ahead of every output. Sign-off holds each of them within 45.2 ps (``clk``) or 203 ps (``cfg_clk``) of its clock's mean arrival at all registers.
 
-.. list-table:: Insertion delay in ps, release 1.1.1 candidate build (``make boundary-report`` on its final database)
+.. list-table:: Insertion delay in ps, release 1.4 (``make boundary-report`` on the final database)
    :header-rows: 1
    :widths: 12 8 24 30 26
 
@@ -331,33 +331,33 @@ Both clocks enter at the north edge, ``clk`` above the correlator and ``cfg_clk`
      - SRAM clock pins (min, mean, max)
    * - ``clk``
      - SS
-     - 345.1, 367.6, 423.1
-     - 350.8, 393.2, 25.6
-     - 225.2, 277.2, 310.9
+     - 345.3, 376.8, 430.6
+     - 352.8, 396.8, 24.0
+     - 228.1, 296.2, 333.0
    * - ``clk``
      - FF
-     - 233.7, 244.3, 260.6
-     - 236.0, 258.6, 14.3
-     - 156.9, 175.9, 192.0
+     - 233.2, 249.7, 280.7
+     - 238.9, 276.2, 26.5
+     - 159.1, 187.2, 205.6
    * - ``cfg_clk``
      - SS
-     - 105.2, 107.8, 116.7
-     - 106.2, 110.3, 2.5
+     - 75.4, 77.5, 83.1
+     - 75.4, 77.8, 2.1
      -
    * - ``cfg_clk``
      - FF
-     - 63.8, 66.3, 68.3
-     - 64.6, 68.3, 2.1
+     - 43.6, 45.4, 47.8
+     - 43.6, 46.0, 1.8
      -
 
-``clk`` reaches 10,735 registers, 581 of them port registers, and the ten SRAM clock pins, which it reaches about 90 ps (SS) and 68 ps (FF) ahead of the registers on average. Release 1.0's figures were 381.7 and 249.3 ps mean at SS and FF, with the SRAM pins about 100 and 72 ps ahead (runs/release_1_1.rst, section Boundary figures that moved). ``cfg_clk`` reaches 132 registers, 79 of them port registers. The sign-off run on the same database gives the same mean arrivals and port-register offsets.
+``clk`` reaches 10,885 registers, 581 of them port registers, and the ten SRAM clock pins, which it reaches about 81 ps (SS) and 62 ps (FF) ahead of the registers on average. ``cfg_clk`` reaches 132 registers, 79 of them port registers.
 
 Port timing
 ~~~~~~~~~~~
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. Each budget counts from the mean arrival of its clock at the block's registers. In the SDC this is the ``-reference_pin`` of the register nearest that mean. Seen from the block's clock pin, every budget therefore starts later by the mean insertion delay above. A minimum delay of 0 ps puts the parent's hold requirement at that mean arrival, so an input may change from then on and an output keeps its value at least until then. The hold margin at FF is what the block keeps beyond this, after the hold uncertainty of 8 ps on ``clk`` and 120 ps on ``cfg_clk``.
 
-.. list-table:: Port budgets in ``func``, with the margins of the release 1.1.1 candidate build in ps (``make boundary-report``)
+.. list-table:: Port budgets in ``func``, with the margins of release 1.4 in ps (``make boundary-report``)
    :header-rows: 1
    :widths: 28 10 20 10 14 18
 
@@ -371,61 +371,61 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. Ea
      - ``clk``
      - 400 ps in
      - 0 ps
-     - +163.3
-     - +20.7
+     - +103.9
+     - +27.9
    * - ``pt_in_valid``, ``pt_in_data``
      - ``clk``
      - 450 ps in
      - 0 ps
-     - +95.2
-     - +9.5
+     - +31.2
+     - +16.0
    * - ``pt_out_valid``, ``pt_out_data``
      - ``clk``
      - 410 ps out
      - 0 ps
-     - +98.6
-     - +78.9
+     - +101.8
+     - +85.3
    * - ``irq``
      - ``clk``
      - 360 ps out
      - 0 ps
-     - +329.6
-     - +73.6
+     - +323.7
+     - +74.8
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - ``cfg_clk``
      - 1.8 ns in
      - 0 ps
-     - +1,719.4
-     - +17.2 (``port_wdata[7]``)
+     - +1,700.8
+     - +16.3 (``port_wdata[22]``)
    * - ``cfg_ack``, ``cfg_rdata``
      - ``cfg_clk``
      - 1.6 ns out
      - 0 ps
-     - +1,899.4
-     - +10.3
+     - +1,821.4
+     - +15.4
    * - ``scan_in``
      - ``clk``
      - 361.7 ps (40%) in
      - 0 ps
-     - +215.4
-     - +22.6
+     - +203.6
+     - +16.0
    * - ``scan_out``
      - ``clk``
      - 361.7 ps (40%) out
      - 0 ps
-     - +281.3
-     - +57.9
+     - +284.7
+     - +52.6
    * - ``scan_en``
      - ``clk``
      - 0 ps in, then at most 6 ns to the registers
      - no hold check
-     - +4,995.9
+     - +4,010.5
      -
    * - ``rst_n``, ``cfg_rst_n``
      - ``clk``, ``cfg_clk``
      - 0 ps in, then at most 904.2 ps to the registers
      - no hold check
-     - +818.2
+     - +794.1
      -
    * - ``scan_mode``
      -
@@ -434,20 +434,20 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. Ea
      -
      -
 
-The worst hold margin over all ports is +9.5 ps at the pass-through inputs (``stage1_data[72]``), which the second ECO round's port guard raised to 18 ps before its route took up to about 8.5 ps of it back. The block's own worst hold path is internal: +6.6 ps at FF on a scan link between lanes 10 and 7 in the sign-off run (runs/release_1_1_1.rst, section Hold margin).
+The worst hold margin over all ports is +15.4 ps at FF, at the register port's outputs (``port_rdata[5]``). The block's own worst hold path is internal and misses by 4.2 ps at FF in the sign-off run, on the ``cfg_clk`` scan link from ``u_cfg_bridge.held_wdata[26]`` to ``held_wdata[23]`` (runs/release_1_4.rst). The path ends at a scan input, and no port sees it.
 
 In the ``shift`` mode both clocks run at 10 ns, and every port has 4 ns (40%) in and out with a minimum delay of 0 ps.
 
 Power and estimates
 ~~~~~~~~~~~~~~~~~~~
 
-The block draws 23.91 mW at the typical corner in the sign-off run of the release 1.1.1 candidate build, of which 9.35 mW is in the SRAMs, 5.35 mW in the clock network and 0.28 mW in the 3,516 hold buffers (``make power-shares``). Release 1.1 drew 23.91 mW, 5.36 mW of it in the clock network, and release 1.0 24.32 mW, 5.71 mW of it in the clock network. The activity is that of the testbench's ``workload`` run on the final netlist in the ``func`` mode at the full rate of both clocks, with samples every 72 cycles through several windows and sweeps and single pass-through beats between idle cycles. It gives the activity of all 285,695 pins. The run has no cell delays, so glitch power is left out. Parasitics are extracted from the routed block.
+The block draws 23.68 mW at the typical corner in the sign-off run of release 1.4, of which 9.28 mW is in the SRAMs, 5.94 mW in the clock network and 0.21 mW in the hold buffers (``make power-shares``). The activity is that of the testbench's ``workload`` run on the final netlist in the ``func`` mode at the full rate of both clocks, with samples every 72 cycles through several windows and sweeps and single pass-through beats between idle cycles. It gives the activity of all 263,552 pins. The run has no cell delays, so glitch power is left out. Parasitics are extracted from the routed block.
 
 Both SRAM views exist at the typical corner only. Their timing at SS and FF is that view with a 10% derate, and their power adds the specification's 2.0 mW for the coefficient SRAM and 0.6 mW per bank to the view's clock and leakage power. These figures therefore rest on the typical-only views and are estimates:
 
 * the power figure and its SRAM share
 * the static IR drop, which is computed at that power
-* setup and hold at the SRAM pins, including the block's worst setup path (a bank's read-back register to its SRAM's write data, +10.6 ps into bank 7 at SS in the sign-off run of the sixth pass, +11.6 ps into bank 8 in full-5)
+* setup and hold at the SRAM pins, on the paths from a bank's read-back register to its SRAM's write data
 * the lead of the SRAM clock pins over the registers that drive them
 
 The port timing above and the clock latencies at the registers do not pass through an SRAM.
@@ -528,6 +528,6 @@ Both models hold the cell ``ssbs``, and each library is named after its file (``
 
 OpenSTA writes clock-to-output arcs from the late arrival only. ``make views`` therefore writes the early model as a late one and moves each of its clock-to-output tables by the block's earliest arrival less the table's value at the port's own load, which keeps the load slope of the block's output driver. ``make views-check`` holds every clock-to-output arc of the late model to the block's latest arrival and every one of the early model to its earliest, at every output and at SS and FF, together with the setup and hold arcs at a sample of the inputs, each within 0.1 ps. The read-back of ``make views`` also times a parent that holds only the block through each pair, and its latest and earliest arrival at every output must be the late and early arc at the parent's load.
 
-The abstract and models are committed in ``views/``, written by ``make views`` from the final database of the release 1.1.1 candidate build; ``make views`` on the final database of the release run of commit 883c6ff wrote equal files (runs/release_1_1_1.rst). Release 1.0's abstract left a 0.90 um strip along the south edge open and its models carried only late clock-to-output arcs.
+The abstract and models are committed in ``views/``, written by ``make views`` from the final database of release 1.4 (runs/release_1_4.rst). They carry that build's hold miss of 4.2 ps on an internal ``cfg_clk`` scan link, which no port sees.
 
 The GDS holds the ten SRAMs as empty cells named ``fakeram7_64x256`` and ``fakeram_256x128``, because the kit has no layout for them. Integration merges each memory's own layout into those cells.

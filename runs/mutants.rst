@@ -69,6 +69,6 @@ The RTL of release 1.3 changes the draw again. In ``make signoff-function`` on i
 Release 1.4
 -----------
 
-The RTL of release 1.4 (quantizer and bank add) changes the draw again. In ``make signoff-function`` on commit 121539a the bench caught 27 of 30 mutants over all modules and 18 of 20 in control logic (one more proved equivalent), and the check passed. Four survivors are those argued above (``ssbs_regs.sv:191`` and ``:238``, ``ssbs.sv:77``, ``ssbs_bank.sv:77``). The fifth is new:
+The RTL of release 1.4 (quantizer and bank add) changes the draw again. In ``make signoff-function`` on commit 121539a, and again in a CI run of e43ecf3, the bench caught 27 of 30 mutants over all modules and 18 of 20 in control logic (one more proved equivalent), and the check passed. Four survivors are those argued above (``ssbs_regs.sv:191`` and ``:238``, ``ssbs.sv:77``, ``ssbs_bank.sv:77``). The fifth is new:
 
 * Control draw, ``ssbs_sequencer.sv:69``, ``run_start`` stuck at 1 as the condition of the load of ``run_ssbs_m1``, so that register follows the ``SSBS`` field of ``CONFIG`` in every cycle instead of taking it at ``START``. The register file ignores a ``CONFIG`` write while ``RUNNING`` is 1 (Interface, section Requests that meet), and ``RUNNING`` rises two cycles after the ``START`` write, long before the bridge can complete another access. The field therefore cannot change during a run, and the copy equals it whenever the sequencer reads it. It is argued equivalent at the ports, not proved, and stays listed.

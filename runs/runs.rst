@@ -406,3 +406,43 @@ One row per flow run that decided something. Slack is setup at SS (0.63 V, 100 C
      - 0 router markers after the detailed route and three ECO routes; drc 0 on the default draw
      - 11,983 (sign-off's cell area)
      - release_1_3.rst
+   * - release-1.4-a
+     - c9d1136
+     - make gds from an empty build folder (quantizer with one boundary test, banks unchanged); stopped during global route
+     - -74.1 (tree, after repair; 1,233 endpoints, bank SRAM write data)
+     - -26,605 (tree)
+     - tree 1,640 hold buffers
+     - not run
+     - not run
+     - 9,388 after synthesis
+     - release_1_4.rst
+   * - release-1.4-b
+     - 121539a
+     - make gds (carry-select bank add); stopped at the end of global route
+     - -26.9 (placement), -29.7 (tree), -60.7 (global route; quantizer partial_low_carry)
+     - -236.3 (global route)
+     - 1,735 (tree) and 155 (global route) hold buffers
+     - 0
+     - not run
+     - 9,361 after synthesis
+     - release_1_4.rst
+   * - release-1.4-c
+     - d6f9c83
+     - synthesis (quantizer operand pair registered in the fold stage); stopped for its cell count
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 9,900 after synthesis (76,906 cells)
+     - release_1_4.rst
+   * - release-1.4
+     - e43ecf3 (stage inputs; later commits change documents, views and records)
+     - make gds from an empty build folder, views, project checks (all pass) and signoff run --record: SIGNOFF FAIL (27 passed; failed: slack, hold -4.2 ps at FF on one cfg_clk scan link, and rtl, which passes with partial_sum[42] listed as retimed); a clean clone's build equal by digest through global route
+     - +15.5 (placement), +9.7 (tree), -11.1 (global route), +17.7 (detailed route), +17.9 (final), 17.9 (sign-off)
+     - 0 (final)
+     - -4.2 (final), -4.2 (sign-off); 2,359 hold-buffer cells
+     - 0
+     - 0 router markers after the detailed route and two ECO routes; drc 0 on the default draw
+     - 11,256 (sign-off's cell area)
+     - release_1_4.rst
