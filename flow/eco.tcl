@@ -112,6 +112,48 @@ if {$work} {
   # the first round's route takes, so the margin is 6 ps. Thousands of lane shifts and scan links come out
   # of routing just above the earlier rounds' 5 ps, and each that falls below this margin takes a buffer.
   repair_timing -hold -hold_margin [expr {1e12 * $hold_margin}] -repair_tns 100
+  # HOLD MEND
+  # The repair times a net that it changes, or changes and then restores, from wire load models, which the
+  # tool warns of (EST-0027). On release 1.4's second round the net from u_cfg_bridge.held_wdata[26] was
+  # restored that way at 11.0 fF against its 6.0 fF routed, so the repair reported the scan link to
+  # held_wdata[23]/SI met at +13.1 ps, while a session with the routed SPEF had it at -2.3 ps; the final
+  # report and sign-off then had it at -4.2 ps. So the routed SPEF is read again here, which gives every
+  # net that it holds its routed parasitics back, and each endpoint still below the margin at FF gets an
+  # HB1xp67 (about 13 ps at FF) ahead of its pin, up to three passes. The nets that the round changed are
+  # then timed from their routes before the round (the reader warns of each pin that moved, STA-1651), and
+  # the nets that it added from wire load models, as in the repair itself.
+  foreach corner {ss ff} {
+    read_spef -corner $corner $routed_spef
+  }
+  set mend_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]
+  set mend_dbu [$block getDbUnitsPerMicron]
+  set mend_count 0
+  for {set mend_pass 0} {$mend_pass < 3} {incr mend_pass} {
+    # find_timing_paths takes its slack in the constraints' unit, ps.
+    set mend_ends [find_timing_paths -path_delay min -corner ff -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max [expr {1e12 * $hold_margin}]]
+    if {![llength $mend_ends]} break
+    foreach mend_end $mend_ends {
+      set mend_pin [$mend_end pin]
+      set mend_iterm [sta::sta_to_db_pin $mend_pin]
+      # An output port's hold path is left to the port's budget and counted below.
+      if {$mend_iterm eq "NULL"} {
+        utl::warn FLW 311 "hold mend: the endpoint [get_full_name $mend_pin] is not an instance pin"
+        continue
+      }
+      utl::info FLW 312 "hold mend pass $mend_pass: [get_full_name $mend_pin] at\
+        [format %.2f [expr {1e12 * [$mend_end slack]}]] ps at FF"
+      lassign [[$mend_iterm getInst] getLocation] mend_x mend_y
+      insert_buffer -buffer_cell $mend_cell -load_pins [get_pins [get_full_name $mend_pin]] \
+        -location [list [expr {$mend_x / double($mend_dbu)}] [expr {$mend_y / double($mend_dbu)}]] \
+        -buffer_name hold_mend_$mend_count -net_name hold_mend_net_$mend_count
+      incr mend_count
+    }
+  }
+  set mend_left [find_timing_paths -path_delay min -corner ff -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max [expr {1e12 * $hold_margin}]]
+  utl::info FLW 313 "hold mend: $mend_count hold buffers, [llength $mend_left] endpoints still below\
+    [format %.1f [expr {1e12 * $hold_margin}]] ps at FF"
   set_dont_use $hold_cells
   # Only the new and resized cells that overlap or sit off their sites are legalized. Every other cell
   # keeps its place, so that its nets keep their wires.
