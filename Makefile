@@ -4,7 +4,7 @@ SIGNOFF_OUT ?= build/signoff
 
 .PHONY: all bench bench16 unit cases model-check ci signoff-function signoff-early floorplan-check scan-shift reset-xcheck \
   slvt-check signoff signoff-full layout-check eco-wires drc-draws region-density unit-cells pin-table \
-  boundary-report hold-trace power-shares hold-loss
+  boundary-report hold-trace power-shares hold-loss hold-count
 
 all: bench
 
@@ -110,7 +110,7 @@ boundary-report: $(FLOW_BUILD)/final/$(DESIGN_TOP).odb
 # Hold buffers of the tree round traced to the pins they serve, timed at FF without them. The ECO round
 # follows when its database is there. TRACE_BEFORE and TRACE_AFTER name another pair of databases, and
 # TRACE_SPEF times the pair on that SPEF, on the database before the round. TRACE_MARGIN is the round's
-# hold margin (5 ps after the tree, 8 ps in the ECO round).
+# hold margin (5 ps after the tree, 6 ps in the ECO round).
 TRACE_LABEL ?= cts
 TRACE_BEFORE ?= $(FLOW_BUILD)/scan_stitch/$(DESIGN_TOP).odb
 TRACE_AFTER ?= $(FLOW_BUILD)/cts/$(DESIGN_TOP).odb
@@ -129,9 +129,15 @@ hold-trace:
 	@$(call hold_trace,$(TRACE_LABEL),$(TRACE_BEFORE),$(TRACE_AFTER),$(TRACE_SPEF),$(TRACE_MARGIN))
 ifeq ($(origin TRACE_BEFORE)$(origin TRACE_AFTER),filefile)
 	@if [ -f $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb ]; then \
-	  $(call hold_trace,eco,$(FLOW_BUILD)/eco/renamed.odb,$(FLOW_BUILD)/eco/$(DESIGN_TOP).odb,$(FLOW_BUILD)/eco/routed.spef,8); \
+	  $(call hold_trace,eco,$(FLOW_BUILD)/eco/renamed.odb,$(FLOW_BUILD)/eco/$(DESIGN_TOP).odb,$(FLOW_BUILD)/eco/routed.spef,6); \
 	else echo "hold-trace: no ECO database, so the ECO round is not traced"; fi
 endif
+
+# HB delay cells of each stage's database, and those that each stage added, by the name that the flow gives
+# them (flow/hold_count.py)
+HOLD_COUNT_STAGES ?= scan_stitch cts route_global route_detail eco eco_route eco2 eco2_route final
+hold-count:
+	openroad -python -no_splash -exit flow/hold_count.py $(FLOW_BUILD) $(HOLD_COUNT_STAGES)
 
 # SIGN-OFF
 # The full run takes hours and stays out of CI. Every step runs even when an earlier one fails, and the
