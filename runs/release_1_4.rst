@@ -113,16 +113,16 @@ The run wrote its figures to ``runs/signoff.csv``. Setup is +17.9 ps at SS, powe
 
 The ``rtl`` failure comes from synthesis. The top bit of the quantizer's compressed sum, ``tree_sum[76]``, is the constant 1 for every operand pair (the correction row fixes it), so Yosys replaced the flop ``partial_sum[42]`` by its value, and the check, which starts the RTL's copy of that register free, could not match the step that it feeds. A bit-level model of the tree gave 1 on 20,000 random operand pairs. ``signoff/ssbs.toml`` lists the register under ``[[retimed]]`` with that reason, and ``signoff run --only rtl`` then passed (7 of 7 items; 903 of 34,880 compare points rest on the random runs).
 
-The hold miss is a ``cfg_clk`` scan link inside the bridge. The second ECO round left every path at its 6 ps margin (hold -2.3 ps before it, 12 buffers and the input-port guard's 61), and its route took 10 ps from this link, which it did not touch.
+The hold miss is a ``cfg_clk`` scan link inside the bridge, and the second ECO round did not repair it. ``make hold-loss`` (FF only, on the round's database and its routed SPEF) has the link at -2.29 ps after the round and -4.20 ps after its route, which took 1.9 ps. The round's repair had changed or restored the net of ``u_cfg_bridge.held_wdata[26]`` and then timed it from wire load models (11.0 fF against 6.0 fF routed), so it reported the link met at +13.1 ps and the round's hold at +6.0 ps. Release 1.5 mends this in the ECO rounds (runs/release_1_5.rst).
 
 
 
 What failed or went unchecked
 -----------------------------
 
-- Hold: the flow's final report has -4.2 ps at FF on ``u_cfg_bridge.held_wdata[23]_flop/SI``, a ``cfg_clk`` scan link that the second ECO round had left at its 6 ps margin and its route took back. Sign-off measures the same -4.197 ps in ``func`` and ``shift``. A third round and route, as a scripted ECO stage on the routed database, did not fit in the session. The miss stands in ``signoff/pending`` with its figure.
+- Hold: the flow's final report has -4.2 ps at FF on ``u_cfg_bridge.held_wdata[23]_flop/SI``, a ``cfg_clk`` scan link that the second ECO round left at -2.3 ps while reporting it met (section Sign-off). Sign-off measures the same -4.197 ps in ``func`` and ``shift``. ``signoff/pending`` could not hold the row, since ``signoff`` accepts only rows of the locked list.
 - Release run: ``make signoff`` was not run in a clean clone. The second build of e43ecf3 ran to global route only, so the routed stages, the views and the sign-off run rest on one build.
-- The layout check counts 2,359 ``HB`` cells, and the four repair rounds and the guard reported 1,991 inserted buffers. The 368 between them were not traced.
+- The layout check counts 2,359 ``HB`` cells, and the four repair rounds and the guard reported 1,991 inserted buffers. Counted from the stage databases (the count of ``make hold-count``), the first ECO round added 396 cells where its repair message read 33, and the second 19 where it read 12; the tree and global-route rounds added one fewer each than reported.
 - The DRC deck drew only its default seed's windows.
 - The SRAM views are typical only, so power, IR drop and timing at the SRAM pins are estimates.
 - Five surviving mutants are argued equivalent at the ports and not proved (runs/mutants.rst).
