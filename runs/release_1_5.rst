@@ -87,7 +87,7 @@ The views of this build were then committed (commit a0e285d), and ``signoff run 
    figures: ... synth_cells=71843 ... cell_area_um2=11257 wire_length_um=5.2181e+05 power_mw=23.683 period_ns=0.9042 setup_slack_ns=0.017863 hold_slack_ns=0.005804 ...
    SIGNOFF PASS ssbs: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-The run wrote its figures to ``runs/signoff.csv``.
+The run wrote its figures to ``runs/signoff.csv``. The same clone was then brought to commit afa644d, which holds the views and this record, and ``make signoff`` there rebuilt no stage and passed every step: ``SIGNOFF PASS ssbs: 30 passed; not applicable: frozen, antenna, levels, faults`` (``record`` and ``rebuilt`` among the passes), ``make signoff: every step passed``, 40 min 31 s.
 
 Setup is +17.9 ps at SS, from ``u_phase_align.u_quant.fold_reflect_flop`` to ``partial_low_carry_flop/D``. Hold is +5.8 ps at FF in ``func`` and ``shift``, on the lane shift ``u_correlator.g_lane[12].u_lane.tap_bits[109]`` to ``g_lane[13]...tap_bits[109]/D``. Power is 23.68 mW at TT, 9.28 mW of it in the SRAMs, 5.94 mW in the clock network and 0.21 mW in the hold buffers (``make power-shares``). IR drop is VDD 0.95% (6.63 mV) and VSS 1.80% (12.6 mV), clock-pin slew 36.1 ps at TT, and port-register skew at most 26.5 ps at FF against 45.2 ps.
 
@@ -96,6 +96,7 @@ The deck checks a fifth of the die's windows per draw. Four more draws (seeds 1 
 What failed or went unchecked
 -----------------------------
 
+- No ``make signoff`` ran from an empty build folder at a commit that holds release 1.5's views; the passing ``make signoff`` at afa644d reused the clean clone's build of 87e63ab, and the commits between change no stage input.
 - The two builds are equal by digest at every stage. The second build's stages up to the detailed route were built in the release 1.4 session from inputs equal to this commit's, not anew in this session.
 - The mend times the nets that the round changed from their routes before the round, and the nets that it adds from wire load models. The second round's route took no endpoint below the margin here, but the mend is no bound on what a route takes.
 - The DRC deck covered 268 of the 544 windows over five draws; 276 windows were not drawn.

@@ -448,7 +448,7 @@ One row per flow run that decided something. Slack is setup at SS (0.63 V, 100 C
      - release_1_4.rst
    * - release-1.5
      - 87e63ab (make signoff in a clean clone); a0e285d (views committed, signoff run --record on the same build)
-     - make signoff from an empty build folder: every stage, views and project check passed, signoff failed only on rebuilt (release 1.4's committed views); after the views were committed, signoff run --record: SIGNOFF PASS (29 passed); a second build equal by digest at all 18 stages
+     - make signoff from an empty build folder: every stage, views and project check passed, signoff failed only on rebuilt (release 1.4's committed views); after the views were committed, signoff run --record: SIGNOFF PASS (29 passed); make signoff in the same clone at afa644d, no stage rebuilt: every step passed, SIGNOFF PASS (30 passed); a second build equal by digest at all 18 stages
      - +15.5 (placement), +9.7 (tree), -11.1 (global route), +17.7 (detailed route), +17.9 (final), 17.9 (sign-off)
      - 0 (final)
      - +5.8 (final), +5.8 (sign-off); 2,367 hold-buffer cells

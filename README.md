@@ -4,7 +4,7 @@ Mohaka-SSBS is the FR2 SSB beam-sweep synchronizer of an mmWave handset modem, b
 
 ![Routed release 1.5 block, 318.6 x 161.5 um die: cell outlines, M5 wires and the SRAMs' placement blockages; coefficient SRAM at the south-west corner, nine metric banks along the south edge (flow/picture.py on the final DEF of run release-1.5)](runs/release_1_5.png)
 
-Release 1.5 is release 1.4's layout with a hold mend in the ECO rounds (runs/release_1_5.rst). After its hold repair each round reads the routed SPEF again and puts a delay cell ahead of each endpoint still below the 6 ps margin at FF, since the repair times the nets that it touches from wire load models and had reported the `cfg_clk` scan link that release 1.4 missed by 4.2 ps as met. `make signoff` in a clean clone of commit 87e63ab built the block and passed every stage, view and project check; its `signoff` run failed only on `rebuilt`, since the committed views were still release 1.4's. With this build's views committed (commit a0e285d), `signoff run signoff/ssbs.toml --record` on the same build gave SIGNOFF PASS (29 checks passed; frozen, antenna, levels, faults and record not applicable). A second build of the same stage inputs is equal to it by digest at all 18 stages. Utilization is 51.9%, with 2,367 hold-buffer cells and 77,472 placed cells.
+Release 1.5 is release 1.4's layout with a hold mend in the ECO rounds (runs/release_1_5.rst). After its hold repair each round reads the routed SPEF again and puts a delay cell ahead of each endpoint still below the 6 ps margin at FF, since the repair times the nets that it touches from wire load models and had reported the `cfg_clk` scan link that release 1.4 missed by 4.2 ps as met. `make signoff` in a clean clone of commit 87e63ab built the block and passed every stage, view and project check; its `signoff` run failed only on `rebuilt`, since the committed views were still release 1.4's. With this build's views committed (commit a0e285d), `signoff run signoff/ssbs.toml --record` on the same build gave SIGNOFF PASS (29 checks passed; frozen, antenna, levels, faults and record not applicable), and `make signoff` in that clone at commit afa644d, which rebuilt no stage, passed every step with SIGNOFF PASS (30 passed, the record among them). A second build of the same stage inputs is equal to it by digest at all 18 stages. Utilization is 51.9%, with 2,367 hold-buffer cells and 77,472 placed cells.
 
 | release | commit | record | state |
 |---|---|---|---|
@@ -51,7 +51,7 @@ Details of each run are in [runs/](runs/runs.rst).
 
 ## Open items
 
-- The release commit's own `make signoff` in a clean clone was not run: the clean clone built commit 87e63ab, whose committed views were release 1.4's, so its `signoff` run failed on `rebuilt` alone. The sign-off of record is `signoff run --record` on that same build after its views were committed (commit a0e285d); later commits change no stage input.
+- No `make signoff` ran from an empty build folder at the commit that holds release 1.5's views: the clean clone built commit 87e63ab, whose committed views were release 1.4's, so that run's `signoff` failed on `rebuilt` alone. The same clone, brought to commit afa644d, passed `make signoff` on that build without rebuilding a stage; the commits between change no stage input.
 - The second build of the digest comparison reused stages up to the detailed route that were built in the release 1.4 session from equal inputs.
 - The hold mend times the nets that an ECO round changes from their routes before the round; it bounds nothing that the round's route takes afterwards (the second route here left the worst endpoint at +5.8 ps).
 - DRC on five draws of windows (268 of 544); typical-only SRAM views, so power, IR drop and SRAM-pin timing are estimates; five surviving mutants argued, not proved (runs/mutants.rst); random runs for 903 compare points in the RTL comparison; clock skew above the plan's 60 ps (77.1 ps at SS at the tree stage).
