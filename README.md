@@ -69,6 +69,7 @@ Detailed placement, scan stitch and the tree mirror cells in a session of their 
 Known weaknesses:
 - The ECO route can fall back to a full route, as above.
 - The ECO routes reroute input port nets that their round did not touch. The guard covers the largest loss seen, not a bound.
+- The hold mend in `flow/eco.tcl` and the input-port guard in `flow/eco_port_guard.tcl` repeat the same buffer-insertion loop. A shared procedure would change the inputs of both ECO rounds, so it waits for the next layout run.
 - The ECO routes also reroute untouched internal nets and clock nets, which can take a few ps of hold from paths that the rounds left at their margin.
 - The global-route and later database files differ in their bytes between runs that agree in every part of the digest (`tool:` item of runs/release_1_1_1.rst).
 - Neighbouring lanes within a lane group part below their group buffer but keep 21 to 23 ps of check skew at FF, and lane shifts across group boundaries still need hold buffers (runs/release_1_1.rst).
