@@ -4,7 +4,7 @@ SIGNOFF_OUT ?= build/signoff
 
 .PHONY: all bench bench16 unit cases model-check ci signoff-function signoff-early floorplan-check scan-shift reset-xcheck \
   slvt-check signoff signoff-full layout-check eco-wires drc-draws region-density unit-cells pin-table \
-  boundary-report hold-trace power-shares hold-loss hold-count
+  boundary-report hold-trace power-shares hold-loss hold-count hold-margin
 
 all: bench
 
@@ -110,7 +110,7 @@ boundary-report: $(FLOW_BUILD)/final/$(DESIGN_TOP).odb
 # Hold buffers of the tree round traced to the pins they serve, timed at FF without them. The ECO round
 # follows when its database is there. TRACE_BEFORE and TRACE_AFTER name another pair of databases, and
 # TRACE_SPEF times the pair on that SPEF, on the database before the round. TRACE_MARGIN is the round's
-# hold margin (5 ps after the tree, 6 ps in the ECO round).
+# hold margin (5 ps after the tree, 8 ps in the first ECO round).
 TRACE_LABEL ?= cts
 TRACE_BEFORE ?= $(FLOW_BUILD)/scan_stitch/$(DESIGN_TOP).odb
 TRACE_AFTER ?= $(FLOW_BUILD)/cts/$(DESIGN_TOP).odb
@@ -129,7 +129,7 @@ hold-trace:
 	@$(call hold_trace,$(TRACE_LABEL),$(TRACE_BEFORE),$(TRACE_AFTER),$(TRACE_SPEF),$(TRACE_MARGIN))
 ifeq ($(origin TRACE_BEFORE)$(origin TRACE_AFTER),filefile)
 	@if [ -f $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb ]; then \
-	  $(call hold_trace,eco,$(FLOW_BUILD)/eco/renamed.odb,$(FLOW_BUILD)/eco/$(DESIGN_TOP).odb,$(FLOW_BUILD)/eco/routed.spef,6); \
+	  $(call hold_trace,eco,$(FLOW_BUILD)/eco/renamed.odb,$(FLOW_BUILD)/eco/$(DESIGN_TOP).odb,$(FLOW_BUILD)/eco/routed.spef,8); \
 	else echo "hold-trace: no ECO database, so the ECO round is not traced"; fi
 endif
 
@@ -138,6 +138,27 @@ endif
 HOLD_COUNT_STAGES ?= scan_stitch cts route_global route_detail eco eco_route eco2 eco2_route final
 hold-count:
 	openroad -python -no_splash -exit flow/hold_count.py $(FLOW_BUILD) $(HOLD_COUNT_STAGES)
+
+# Hold slack at FF on the final database and its SPEF against the block's 8 ps hold margin (Plan, section
+# Hold-buffer budget), in func and in shift, one session each (tests/check_hold_margin.tcl). MARGIN_DB and
+# MARGIN_SPEF name another database and SPEF.
+HOLD_MARGIN_PS ?= 8
+MARGIN_DB ?= $(FLOW_BUILD)/final/$(DESIGN_TOP).odb
+MARGIN_SPEF ?= $(FLOW_BUILD)/final/$(DESIGN_TOP).spef
+MARGIN_DIR := $(FLOW_BUILD)/hold_margin
+hold-margin:
+	@mkdir -p $(MARGIN_DIR)
+	@failed=0; for mode in func shift; do \
+	  MARGIN_DB=$(MARGIN_DB) MARGIN_SPEF=$(MARGIN_SPEF) MARGIN_PS=$(HOLD_MARGIN_PS) SDC_FILE=constraints/$$mode.sdc \
+	    MARGIN_REPORT=$(MARGIN_DIR)/$$mode.txt STAGE_DIR=$(MARGIN_DIR) openroad -exit -no_splash -threads 4 \
+	    -log $(MARGIN_DIR)/$$mode.log tests/check_hold_margin.tcl > $(MARGIN_DIR)/$$mode.out 2>&1; \
+	  status=$$?; line=$$(grep -E '^HOLD MARGIN (PASS|FAIL):' $(MARGIN_DIR)/$$mode.out | tail -1); \
+	  if [ $$status -ne 0 ] || [ "$${line#HOLD MARGIN PASS:}" = "$$line" ]; then \
+	    echo "$${line:-HOLD MARGIN FAIL: $$mode: the check ended with status $$status and no result (log in $(MARGIN_DIR)/$$mode.log)}"; \
+	    failed=1; \
+	  else echo "$$line"; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "HOLD MARGIN CHECK FAILED"; exit 1; fi; echo "HOLD MARGIN CHECK PASSED"
 
 # SIGN-OFF
 # The full run takes hours and stays out of CI. Every step runs even when an earlier one fails, and the
@@ -159,7 +180,7 @@ drc-draws: gds
 
 signoff:
 	@failed=""; \
-	for step in gds views views-check signoff-full scan-shift reset-xcheck layout-check slvt-check; do \
+	for step in gds views views-check signoff-full scan-shift reset-xcheck layout-check slvt-check hold-margin; do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

@@ -91,8 +91,18 @@ proc electrical_violations {} {
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 set electrical_before [electrical_violations]
-set hold_margin 6e-12
-set work [expr {$setup_before < 0 || $hold_before < $hold_margin || $electrical_before > 0}]
+# HOLD MARGIN
+# A block needs 4 to 6 ps of hold in hand for flat timing at the top, so it keeps 8 ps at FF beyond its hold
+# uncertainty (Plan, section Hold-buffer budget). The first round repairs to that margin, and the second,
+# extracted after the first round's route, repairs what that route took. The second round's route then
+# takes hold again from untouched nets that it reroutes (up to 0.52 ps in release 1.5's build, by make
+# hold-loss), and no round follows it, so the second round repairs to the margin and a route guard of
+# 1 ps. The second round runs from the stage folder eco2.
+set hold_margin 8e-12
+set route_guard [expr {[file tail $stage_dir] eq "eco2" ? 1e-12 : 0.0}]
+set repair_margin [expr {$hold_margin + $route_guard}]
+utl::info FLW 314 "hold repaired to [format %.1f [expr {1e12 * $repair_margin}]] ps at FF in this round"
+set work [expr {$setup_before < 0 || $hold_before < $repair_margin || $electrical_before > 0}]
 
 
 if {$work} {
@@ -108,17 +118,16 @@ if {$work} {
   repair_timing -setup -setup_margin 5 -repair_tns 100
   set hold_cells [get_lib_cells */HB?xp67_ASAP7_75t_L]
   unset_dont_use $hold_cells
-  # A block needs 4 to 6 ps of hold in hand for flat timing at the top, and the second round repairs what
-  # the first round's route takes, so the margin is 6 ps. Thousands of lane shifts and scan links come out
-  # of routing just above the earlier rounds' 5 ps, and each that falls below this margin takes a buffer.
-  repair_timing -hold -hold_margin [expr {1e12 * $hold_margin}] -repair_tns 100
+  # Thousands of lane shifts and scan links come out of routing just above the earlier rounds' 5 ps, and
+  # each that falls below this round's margin takes a buffer.
+  repair_timing -hold -hold_margin [expr {1e12 * $repair_margin}] -repair_tns 100
   # HOLD MEND
   # The repair times a net that it changes, or changes and then restores, from wire load models, which the
   # tool warns of (EST-0027). On release 1.4's second round the net from u_cfg_bridge.held_wdata[26] was
   # restored that way at 11.0 fF against its 6.0 fF routed, so the repair reported the scan link to
   # held_wdata[23]/SI met at +13.1 ps, while a session with the routed SPEF had it at -2.3 ps; the final
   # report and sign-off then had it at -4.2 ps. So the routed SPEF is read again here, which gives every
-  # net that it holds its routed parasitics back, and each endpoint still below the margin at FF gets an
+  # net that it holds its routed parasitics back, and each endpoint still below the round's margin at FF gets an
   # HB1xp67 (about 13 ps at FF) ahead of its pin, up to three passes. The nets that the round changed are
   # then timed from their routes before the round (the reader warns of each pin that moved, STA-1651), and
   # the nets that it added from wire load models, as in the repair itself.
@@ -131,7 +140,7 @@ if {$work} {
   for {set mend_pass 0} {$mend_pass < 3} {incr mend_pass} {
     # find_timing_paths takes its slack in the constraints' unit, ps.
     set mend_ends [find_timing_paths -path_delay min -corner ff -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max [expr {1e12 * $hold_margin}]]
+      -slack_max [expr {1e12 * $repair_margin}]]
     if {![llength $mend_ends]} break
     foreach mend_end $mend_ends {
       set mend_pin [$mend_end pin]
@@ -151,9 +160,9 @@ if {$work} {
     }
   }
   set mend_left [find_timing_paths -path_delay min -corner ff -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max [expr {1e12 * $hold_margin}]]
+    -slack_max [expr {1e12 * $repair_margin}]]
   utl::info FLW 313 "hold mend: $mend_count hold buffers, [llength $mend_left] endpoints still below\
-    [format %.1f [expr {1e12 * $hold_margin}]] ps at FF"
+    [format %.1f [expr {1e12 * $repair_margin}]] ps at FF"
   set_dont_use $hold_cells
   # Only the new and resized cells that overlap or sit off their sites are legalized. Every other cell
   # keeps its place, so that its nets keep their wires.

@@ -6,8 +6,8 @@
 # 11.8 to 7.5 fF in the second, which took 5 to 9 ps off their hold paths at FF through the port's driving
 # cell: each route left a pass-through input at 0.0 to 0.4 ps in the final report that the round before it
 # had repaired to 8 ps. So, after this round's hold repair, every hold path at FF from an input port with
-# less than the round's margin and a guard of 10 ps (the largest loss seen, rounded up) gets a hold buffer
-# ahead of its endpoint, up to three, until it has that much. The buffers are named hold_guard_N.
+# less than the block's 8 ps margin and a guard of 10 ps (the largest loss seen, rounded up) gets a hold
+# buffer ahead of its endpoint, up to three, until it has that much. The buffers are named hold_guard_N.
 # Setup on these paths has 68 ps or more at SS (Interface, section Port timing), against about 25 ps for
 # an HB1xp67 at SS, and the final stage and sign-off time it.
 set port_guard 10.0

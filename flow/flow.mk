@@ -92,8 +92,9 @@ eco_route: $(FLOW_BUILD)/eco_route/$(DESIGN_TOP).odb
 # The ECO route moves wires of nets that the round did not touch: in the release 1.1 build the input net
 # of a pass-through stage fell from 14.1 to 9.1 fF, and a hold path that the round had left at +8.8 ps came
 # out at 0.0 ps once the routed block was extracted. A second round, extracted after the first round's
-# route, repairs what that route moved, with the same scripts and margins, and gives the input-port hold
-# paths a guard band against the next route (flow/eco_port_guard.tcl). Its scripts are flow/eco.tcl and
+# route, repairs what that route moved, with the same scripts and a 1 ps guard on the hold margin against
+# its own route (flow/eco.tcl), and gives the input-port hold paths a guard band against the next route
+# (flow/eco_port_guard.tcl). Its scripts are flow/eco.tcl and
 # flow/eco_route.tcl with only the stage that they load changed and the guard added, written into the stage
 # folders, so that the first round's scripts and databases stay as they are.
 $(FLOW_BUILD)/eco2/inputs.sha256: $(FLOW_BUILD)/eco_route/$(DESIGN_TOP).odb flow/common.tcl flow/eco.tcl \
