@@ -166,7 +166,31 @@ if {$work} {
   set_dont_use $hold_cells
   # Only the new and resized cells that overlap or sit off their sites are legalized. Every other cell
   # keeps its place, so that its nets keep their wires.
+  # CLOCK NETWORK
+  # The legalizer also moves placed cells aside to make room, clock-tree cells among them: in a build of
+  # this margin the second round moved the delay pads clk_pad_202 and clk_pad_208 by under 1 um, so the
+  # round's route rerouted the lane-group clock net that drives them, which gained 2.87 fF and took 2.7 to
+  # 3.3 ps of hold at FF from the lane shifts into g_lane[8] (make hold-loss), below the round's guard. So
+  # every placed instance on a clock net (tree cells, clock gates and clocked sinks) is fixed while the
+  # round legalizes and set back afterwards, and no clock net loses its wires in an ECO round.
+  set clock_fixed {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set clock_fixed [$inst getName] $inst
+      }
+    }
+  }
+  dict for {name inst} $clock_fixed {
+    $inst setPlacementStatus FIRM
+  }
+  utl::info FLW 315 "[dict size $clock_fixed] instances on clock nets held in place while the round legalizes"
   detailed_placement -incremental
+  dict for {name inst} $clock_fixed {
+    $inst setPlacementStatus PLACED
+  }
 
   # The incremental legalizer can move a new buffer into a row of the other orientation without flipping
   # it, which puts its VDD pin on the VSS rail (hold15883 in a trial on the fourth pass's database).
