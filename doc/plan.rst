@@ -845,7 +845,7 @@ The register pairs therefore get 746 buffers in all three rounds together, again
 
 In the release 1.1 build (runs/release_1_1.rst) the groups came out as follows, by ``make hold-trace`` on the tree stage and the first ECO round. ``cfg_clk`` paths took 1,206 and 35 (1,241 against 1,233), and ``clk`` input ports 804 and 25. Register pairs took 484 at the tree stage and 517 in the first ECO round, 1,001 against the 746 budgeted, mostly lane shifts within a lane group whose check skew is still 21 to 23 ps. The global-route round took 238, and a second ECO round 9, neither traced. The second round also adds a guard of 206 buffers on input-port hold paths, since each ECO route reroutes port nets that its round did not touch (section ECO rounds of that record). That is 3,524 in all, 24 over the cap. The input-port guard, which the budget did not foresee, is what the cap does not hold.
 
-Hold repair may use the delay cells ``HB1xp67`` to ``HB4xp67`` and takes ``HB4xp67``, which gives the most delay per area (about 31 ps at FF), so a ``cfg_clk`` path, which needs about 120 ps for its hold uncertainty, takes a chain of about four. The tree and global-route rounds repair hold to 5 ps on estimated wires, and the ECO rounds to 6 ps on extracted wires. Thousands of lane shifts and scan links leave routing a few ps above 5 ps, so each ps of ECO margin above that costs a few hundred buffers (535 at 6 ps against 1,350 at 8 ps on one routed database, runs/release_1_4.rst). 6 ps keeps the 4 to 6 ps of hold that flat timing at a parent takes from a block. Each ECO round then reads the routed SPEF again and puts an ``HB1xp67`` ahead of each endpoint that its repair left below 6 ps at FF, since the repair times the nets that it touches from wire load models (runs/release_1_5.rst).
+Hold repair may use the delay cells ``HB1xp67`` to ``HB4xp67`` and takes ``HB4xp67``, which gives the most delay per area (about 31 ps at FF), so a ``cfg_clk`` path, which needs about 120 ps for its hold uncertainty, takes a chain of about four. A block needs 4 to 6 ps of hold in hand for flat timing at a parent, so the block keeps a hold margin of 8 ps at FF beyond its hold uncertainty at every endpoint, and ``make hold-margin`` holds the final database to it in ``func`` and ``shift``. The tree and global-route rounds repair hold to 5 ps on estimated wires, and the first ECO round to 8 ps on extracted wires. Thousands of lane shifts and scan links leave routing a few ps above 5 ps, mostly lane shifts within a lane group, whose check skew is 21 to 23 ps at FF, so each ps of ECO margin above 5 ps costs a few hundred buffers: on one routed database the first ECO round added 400 cells at 6 ps and 882 at 8 ps (runs/release_1_5.rst, runs/release_1_6.rst). The second ECO round repairs what the first round's route took, and its own route takes hold again from nets that it reroutes without having touched them (up to 0.52 ps in release 1.5). No round follows it, so it repairs to 9 ps, the margin and a 1 ps guard. Each ECO round then reads the routed SPEF again and puts an ``HB1xp67`` ahead of each endpoint that its repair left below its margin at FF, since the repair times the nets that it touches from wire load models (runs/release_1_5.rst).
 
 Power grid and IR drop
 ----------------------
