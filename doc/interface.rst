@@ -279,7 +279,7 @@ Pass-through bus
 Integration notes
 -----------------
 
-The block is a flat hard macro of 318.60 x 161.46 um with signal pins on M4, M5 and M6 and supply pins on M9 only. The figures below are those of release 1.5 (run release-1.5, runs/release_1_5.rst). Clock and port figures come from ``flow/boundary_report.tcl``, the script of ``make boundary-report``, on the final database and SPEF of that build, the pin tables from the abstract of its ``make views``, and power and IR drop from the sign-off run on the same database.
+The block is a flat hard macro of 318.60 x 161.46 um with signal pins on M4, M5 and M6 and supply pins on M9 only. The figures below are those of release 1.6 (run release-1.6, runs/release_1_6.rst). Clock and port figures come from ``flow/boundary_report.tcl``, the script of ``make boundary-report``, on the final database and SPEF of that build, the pin tables from the abstract of its ``make views``, and power and IR drop from the sign-off run on the same database.
 
 Pins
 ~~~~
@@ -301,7 +301,7 @@ Supplies and routing over the block
      - straps
      - landing rows, y (um)
      - feed points
-     - static drop at the typical corner (release 1.5 sign-off run)
+     - static drop at the typical corner (release 1.6 sign-off run)
    * - ``VDD``
      - 29
      - 15.0, 47.4, 79.8, 112.2, 144.6
@@ -311,7 +311,7 @@ Supplies and routing over the block
      - 28
      - 15.0, 47.4, 79.8, 112.2, 144.6
      - 140
-     - 1.80% (12.6 mV)
+     - 1.81% (12.6 mV)
 
 The worst VDD point lies at a clock buffer near the middle of the die (``clkbuf_1_0__f_clk_free_5_2_0``, 203.3 um east and 89.9 um north of the south-west corner), and the worst VSS point at the west edge, 51.8 um above the south edge (``hold9966``), among the pass-through inputs' cells. The parent's own drop up to the landings adds to these figures, and the two levels share the 3% of the specification. The abstract obstructs M1 to M9 and the via layers V1 to V8 over the whole die and leaves V9 and Pad open, so the parent routes over the block on Pad only and lands its grid on the supply pins through V9.
 
@@ -320,7 +320,7 @@ Clocks
 
 Both clocks enter at the north edge, ``clk`` above the correlator and ``cfg_clk`` at the west end of the register port's pins. The parent balances its own tree against the insertion delays below. Delays are the rising edge at each sink, midway between the early and late arrival of the 5% derates, counted from the clock pin. Port registers are the registers behind every data input and ahead of every output. Sign-off holds each of them within 45.2 ps (``clk``) or 203 ps (``cfg_clk``) of its clock's mean arrival at all registers.
 
-.. list-table:: Insertion delay in ps, release 1.5 (``make boundary-report`` on the final database)
+.. list-table:: Insertion delay in ps, release 1.6 (``make boundary-report`` on the final database)
    :header-rows: 1
    :widths: 12 8 24 30 26
 
@@ -331,14 +331,14 @@ Both clocks enter at the north edge, ``clk`` above the correlator and ``cfg_clk`
      - SRAM clock pins (min, mean, max)
    * - ``clk``
      - SS
-     - 345.2, 376.8, 430.6
-     - 352.8, 396.8, 24.0
-     - 228.0, 296.2, 333.0
+     - 345.3, 376.9, 430.7
+     - 352.9, 396.8, 24.0
+     - 228.1, 296.2, 333.1
    * - ``clk``
      - FF
      - 233.2, 249.7, 280.7
-     - 238.9, 276.2, 26.5
-     - 159.0, 187.2, 205.6
+     - 238.9, 276.3, 26.5
+     - 159.1, 187.2, 205.6
    * - ``cfg_clk``
      - SS
      - 75.4, 77.5, 83.1
@@ -357,7 +357,7 @@ Port timing
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. Each budget counts from the mean arrival of its clock at the block's registers. In the SDC this is the ``-reference_pin`` of the register nearest that mean. Seen from the block's clock pin, every budget therefore starts later by the mean insertion delay above. A minimum delay of 0 ps puts the parent's hold requirement at that mean arrival, so an input may change from then on and an output keeps its value at least until then. The hold margin at FF is what the block keeps beyond this, after the hold uncertainty of 8 ps on ``clk`` and 120 ps on ``cfg_clk``.
 
-.. list-table:: Port budgets in ``func``, with the margins of release 1.5 in ps (``make boundary-report``)
+.. list-table:: Port budgets in ``func``, with the margins of release 1.6 in ps (``make boundary-report``)
    :header-rows: 1
    :widths: 28 10 20 10 14 18
 
@@ -371,61 +371,61 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. Ea
      - ``clk``
      - 400 ps in
      - 0 ps
-     - +103.9
-     - +27.9
+     - +104.1
+     - +26.9
    * - ``pt_in_valid``, ``pt_in_data``
      - ``clk``
      - 450 ps in
      - 0 ps
-     - +31.2
-     - +16.0
+     - +30.1
+     - +14.5
    * - ``pt_out_valid``, ``pt_out_data``
      - ``clk``
      - 410 ps out
      - 0 ps
-     - +101.8
-     - +85.4
+     - +101.7
+     - +86.2
    * - ``irq``
      - ``clk``
      - 360 ps out
      - 0 ps
      - +323.6
-     - +74.8
+     - +75.7
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - ``cfg_clk``
      - 1.8 ns in
      - 0 ps
-     - +1,700.8
-     - +16.3 (``port_wdata[22]``)
+     - +1,700.7
+     - +17.6 (``port_addr[5]``)
    * - ``cfg_ack``, ``cfg_rdata``
      - ``cfg_clk``
      - 1.6 ns out
      - 0 ps
-     - +1,821.4
-     - +15.4
+     - +1,821.1
+     - +15.2
    * - ``scan_in``
      - ``clk``
      - 361.7 ps (40%) in
      - 0 ps
-     - +203.7
-     - +15.9
+     - +203.8
+     - +22.6
    * - ``scan_out``
      - ``clk``
      - 361.7 ps (40%) out
      - 0 ps
-     - +284.6
-     - +52.6
+     - +284.7
+     - +53.4
    * - ``scan_en``
      - ``clk``
      - 0 ps in, then at most 6 ns to the registers
      - no hold check
-     - +4,010.5
+     - +4,010.0
      -
    * - ``rst_n``, ``cfg_rst_n``
      - ``clk``, ``cfg_clk``
      - 0 ps in, then at most 904.2 ps to the registers
      - no hold check
-     - +794.1
+     - +794.3
      -
    * - ``scan_mode``
      -
@@ -434,14 +434,14 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. Ea
      -
      -
 
-The worst hold margin over all ports is +15.4 ps at FF, at the register port's outputs (``port_rdata[5]``). The block's own worst hold path is internal, +5.8 ps at FF in the sign-off run, on the lane shift from ``u_correlator.g_lane[12].u_lane.tap_bits[109]`` to ``g_lane[13]``, which no port sees.
+The worst hold margin over all ports is +14.5 ps at FF, at the pass-through inputs (``u_passthru.stage1_data[69]``). Inside the block every endpoint keeps at least 8 ps of hold at FF beyond its hold uncertainty, in ``func`` and ``shift`` (``make hold-margin`` on the final database), and a parent's flat timing can count on that margin. The worst is +8.57 ps in the sign-off run, on the lane shift from ``u_correlator.g_lane[14].u_lane.tap_bits[115]`` to ``g_lane[15]``, which no port sees.
 
 In the ``shift`` mode both clocks run at 10 ns, and every port has 4 ns (40%) in and out with a minimum delay of 0 ps.
 
 Power and estimates
 ~~~~~~~~~~~~~~~~~~~
 
-The block draws 23.68 mW at the typical corner in the sign-off run of release 1.5, of which 9.28 mW is in the SRAMs, 5.94 mW in the clock network and 0.21 mW in the hold buffers (``make power-shares``). The activity is that of the testbench's ``workload`` run on the final netlist in the ``func`` mode at the full rate of both clocks, with samples every 72 cycles through several windows and sweeps and single pass-through beats between idle cycles. It gives the activity of all 263,552 pins. The run has no cell delays, so glitch power is left out. Parasitics are extracted from the routed block.
+The block draws 23.70 mW at the typical corner in the sign-off run of release 1.6, of which 9.28 mW is in the SRAMs, 5.94 mW in the clock network and 0.22 mW in the hold buffers (``make power-shares``). The activity is that of the testbench's ``workload`` run on the final netlist in the ``func`` mode at the full rate of both clocks, with samples every 72 cycles through several windows and sweeps and single pass-through beats between idle cycles. It gives the activity of all 265,470 pins. The run has no cell delays, so glitch power is left out. Parasitics are extracted from the routed block.
 
 Both SRAM views exist at the typical corner only. Their timing at SS and FF is that view with a 10% derate, and their power adds the specification's 2.0 mW for the coefficient SRAM and 0.6 mW per bank to the view's clock and leakage power. These figures therefore rest on the typical-only views and are estimates:
 
@@ -528,6 +528,6 @@ Both models hold the cell ``ssbs``, and each library is named after its file (``
 
 OpenSTA writes clock-to-output arcs from the late arrival only. ``make views`` therefore writes the early model as a late one and moves each of its clock-to-output tables by the block's earliest arrival less the table's value at the port's own load, which keeps the load slope of the block's output driver. ``make views-check`` holds every clock-to-output arc of the late model to the block's latest arrival and every one of the early model to its earliest, at every output and at SS and FF, together with the setup and hold arcs at a sample of the inputs, each within 0.1 ps. The read-back of ``make views`` also times a parent that holds only the block through each pair, and its latest and earliest arrival at every output must be the late and early arc at the parent's load.
 
-The abstract and models are committed in ``views/``, written by ``make views`` from the final database of release 1.5's ``make signoff`` build (runs/release_1_5.rst).
+The abstract and models are committed in ``views/``, written by ``make views`` from the final database of release 1.6's build, which the ``make signoff`` of the release run built again and compared with them (runs/release_1_6.rst).
 
 The GDS holds the ten SRAMs as empty cells named ``fakeram7_64x256`` and ``fakeram_256x128``, because the kit has no layout for them. Integration merges each memory's own layout into those cells.
