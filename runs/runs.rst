@@ -456,3 +456,23 @@ One row per flow run that decided something. Slack is setup at SS (0.63 V, 100 C
      - 0 router markers after the detailed route and two ECO routes; drc 0 on the default draw and four more (268 of 544 windows)
      - 11,257 (sign-off's cell area)
      - release_1_5.rst
+   * - release-1.6-a1
+     - 414c925 (ECO stages on release 1.5's detailed route, working build)
+     - final stage and make layout-check (17 of 17); the second ECO route took 2.7 to 3.3 ps of hold through a clock net that the round's legalizer had touched; no sign-off
+     - +17.9 (final)
+     - 0 (final)
+     - +6.2 (final); 3,346 hold-buffer cells
+     - 0
+     - 0 router markers after the two ECO routes
+     - -
+     - release_1_6.rst
+   * - release-1.6
+     - e9e2ca9 (stage inputs and views; make signoff from a clean checkout); 37a6050 (the same stage inputs, working build on release 1.5's detailed route)
+     - make signoff from a clean checkout and an empty build folder: every stage, the views, views-check and every project check (hold-margin among them) passed, SIGNOFF PASS (30 passed); the working build's signoff run --record: SIGNOFF PASS (29 passed); the two builds equal by digest at all 18 stages
+     - +15.5 (placement), +9.7 (tree), -11.1 (global route), +17.7 (detailed route), +17.9 (final), 17.9 (sign-off)
+     - 0 (final)
+     - +8.6 (final), +8.57 (sign-off); 3,318 hold-buffer cells
+     - 0
+     - 0 router markers after the detailed route and two ECO routes; drc 0 on the default draw
+     - 11,351 (sign-off's cell area)
+     - release_1_6.rst
