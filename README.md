@@ -54,6 +54,7 @@ Details of each run are in [runs/](runs/runs.rst).
 
 - The second ECO round's 1 ps guard is no bound on what its route takes from hold: that route took up to 1.44 ps in release 1.6, and the margin held because the endpoints that came out lowest had started above 9.5 ps. The hold mend times the nets that a round changes from their routes before the round.
 - The ECO rounds leave 182 hold-buffer cells below the cap of 3,500; the lane shifts within a lane group, whose check skew is 21 to 23 ps at FF, take most of the 1,435 that the rounds add.
+- The second build of the digest comparison reused release 1.5's clean build for the stages up to the detailed route, built from equal inputs, and built only its ECO rounds and final stage in this release.
 - DRC on the default draw of windows only (109 of 544) in release 1.6; typical-only SRAM views, so power, IR drop and SRAM-pin timing are estimates; five surviving mutants argued, not proved (runs/mutants.rst); random runs for 903 compare points in the RTL comparison; clock skew above the plan's 60 ps (77.1 ps at SS at the tree stage).
 
 ## State of the flow
